@@ -33,3 +33,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                    # shift at 100 MHz on every root
 uncertainty_ns = [0.008, 0.300]
+
+[[goal]]
+figure = "die_area_um2"             # the outline at 56% utilization, 97.632 x 97.68 um, fixed at RTL freeze
+max = 9537

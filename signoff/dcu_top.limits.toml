@@ -80,3 +80,7 @@ min = 3.9
 [[goal]]
 figure = "bench_peak_samples_per_cycle"   # core-bound, difference of two run lengths
 min = 4.0
+
+[[goal]]
+figure = "die_area_um2"             # the outline around the partition column, 212.976 x 426.0 um, fixed at RTL freeze
+max = 90728

@@ -1,5 +1,7 @@
 LEVEL ?= dcu_channel
-THREADS ?= 8
+# Detailed routing and repair repeat exactly only at one thread count, so
+# every stage runs at this one.
+override THREADS := 8
 FIFO_DEPTH ?=
 PYTHON ?= python3
 export FLOW_HOME ?= /opt/orfs/flow
@@ -61,10 +63,10 @@ $(call openroad_stage,$(1),detail_place,7_place.odb,build/$(1)/6_resize.odb,flow
 endef
 
 # The crossing FIFO depth is the partition's only parameter. The top reads the
-# partition's abstract and slow timing view. The back end writes them from the
-# routed partition; without it, they are written from the placed one. To place
-# the top on the views at hand, without the partition's back end, give make
-# -o build/dcu_channel/dcu_channel.lef -o build/dcu_channel/dcu_channel.ss.lib.
+# partition's abstract and its slow and fast timing views, written together
+# from the routed partition; the fast view never changes without the slow one,
+# so the stamps list the abstract and the slow view. To build the top on the
+# views at hand, without the partition's back end, give make -o for both.
 PARAMS_dcu_channel ?= $(if $(FIFO_DEPTH),FIFO_DEPTH=$(FIFO_DEPTH))
 BLOCK_VIEWS_dcu_top = build/dcu_channel/dcu_channel.lef build/dcu_channel/dcu_channel.ss.lib
 $(eval $(call level_rules,dcu_channel))
@@ -168,13 +170,13 @@ ci-model:
 # them, so the partition is taken on to detailed placement for the floorplan
 # check and the early sign-off; the flow's own checks read global placement.
 ci-global-place:
-	$(call step,$(CI),$@,$(MAKE) --no-print-directory LEVEL=dcu_channel THREADS=8 global_place)
+	$(call step,$(CI),$@,$(MAKE) --no-print-directory LEVEL=dcu_channel global_place)
 
 ci-flow: ci-global-place
-	$(call step,$(CI),$@,$(MAKE) --no-print-directory LEVEL=dcu_channel THREADS=8 ci-check)
+	$(call step,$(CI),$@,$(MAKE) --no-print-directory LEVEL=dcu_channel ci-check)
 
 ci-place: ci-global-place
-	$(call step,$(CI),$@,$(MAKE) --no-print-directory LEVEL=dcu_channel THREADS=8 place)
+	$(call step,$(CI),$@,$(MAKE) --no-print-directory LEVEL=dcu_channel place)
 
 ci-early-channel: ci-place
 	$(call step,$(CI),$@,signoff run signoff/dcu_channel.toml -j 4 --early build/dcu_channel/7_place.odb --out $(CI)/early-channel)
@@ -267,3 +269,5 @@ ci-check:
 
 clean-level:
 	rm -rf $(B)
+
+-include flow/handoff.mk

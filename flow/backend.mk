@@ -1,4 +1,4 @@
-.PHONY: cts schedule repair grt route final gds views backend
+.PHONY: cts schedule repair grt route eco final gds views backend
 
 ASAP7 = $(FLOW_HOME)/platforms/asap7
 KIT_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach tag,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
@@ -27,8 +27,9 @@ $(firstword $(4)): build/$(1)/stamps/view_$(2)$(3)
 $(wordlist 2,$(words $(4)),$(4)): $(firstword $(4)) ;
 endef
 
+
 define backend_rules
-BACKEND_INPUTS_$(1) = flow/lib/backend.tcl flow/$(1)/clock.tcl
+BACKEND_INPUTS_$(1) = flow/lib/backend.tcl flow/$(1)/clock.tcl $$(wildcard flow/$(1)/clock_procs.tcl)
 REPAIR_INPUTS_$(1) = $$(BACKEND_INPUTS_$(1)) flow/$(1)/place.tcl flow/$(1)/eco.tcl
 
 $(call openroad_stage,$(1),cts,8_cts.odb,build/$(1)/7_place.odb,$$(BACKEND_INPUTS_$(1)))
@@ -36,7 +37,8 @@ $(call openroad_stage,$(1),schedule,8_schedule.odb,build/$(1)/8_cts.odb,$$(BACKE
 $(call openroad_stage,$(1),repair,9_repair.odb,build/$(1)/8_schedule.odb,$$(REPAIR_INPUTS_$(1)))
 $(call openroad_stage,$(1),grt,10_grt.odb,build/$(1)/9_repair.odb,$$(REPAIR_INPUTS_$(1)))
 $(call openroad_stage,$(1),route,11_route.odb,build/$(1)/10_grt.odb,$$(BACKEND_INPUTS_$(1)))
-$(call openroad_stage,$(1),final,final.odb,build/$(1)/11_route.odb,$$(BACKEND_INPUTS_$(1)))
+$(call openroad_stage,$(1),eco,12_eco.odb,build/$(1)/11_route.odb,$$(REPAIR_INPUTS_$(1)) flow/lib/extract.tcl $$(wildcard flow/$(1)/eco_clock.tcl))
+$(call openroad_stage,$(1),final,final.odb,build/$(1)/12_eco.odb,$$(BACKEND_INPUTS_$(1)))
 build/$(1)/final.def build/$(1)/final.v: build/$(1)/final.odb ;
 
 build/$(1)/stamps/gds: build/$(1)/final.def $$(BLOCK_GDS_$(1)) FORCE
@@ -69,6 +71,7 @@ schedule: $(B)/8_schedule.odb
 repair: $(B)/9_repair.odb
 grt: $(B)/10_grt.odb
 route: $(B)/11_route.odb
+eco: $(B)/12_eco.odb
 final: $(B)/final.odb
 gds: $(B)/final.gds
 views: $(VIEWS_$(LEVEL))

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] flow.tcl]
 source $flow_root/lib/backend.tcl
 
-load_routing_stage 11_route.odb {ss}
+load_routing_stage 12_eco.odb {ss}
 record_stage final
 
 # Filler only: decap cells put in after routing can break spacing to the wires.

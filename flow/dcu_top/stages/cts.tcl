@@ -198,48 +198,7 @@ read_constraints
 estimate_parasitics -placement
 unset_timing_derate
 
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [sink_arrival $pin ss]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
-# the latest register of a partition's clock pin, from its slow timing view
-proc block_tree_path {block pin} {
-  set file [open [block_view $block ss.lib]]
-  set text [read $file]
-  close $file
-  set start [string first "pin(\"$pin\")" $text]
-  set end [string first "pin(" $text [expr {$start + 1}]]
-  if {$start < 0 || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} \
-        [string range $text $start $end] -> value]} {
-    utl::error FLW 61 "the slow view of $block gives no max_clock_tree_path on $pin"
-  }
-  return $value
-}
-
-proc register_clock_pins {port} {
-  set pins {}
-  foreach pin [all_registers -clock_pins] {
-    if {[is_register [[sta::sta_to_db_pin $pin] getInst]] && [ungated_root [[sta::sta_to_db_pin $pin] getNet]] eq $port} {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
-# a delay buffer ahead of an instance's input, beside it; the new buffer
-proc delay_ahead {inst name} {
-  global balance_delay
-  set input [$inst findITerm A]
-  lassign [$inst getLocation] x y
-  insert_buffer -buffer_cell $balance_delay -load_pins [sta_pin $input] \
-    -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net
-  estimate_parasitics -placement
-  return [[driver_iterm [$input getNet]] getInst]
-}
+source $flow_root/dcu_top/clock_procs.tcl
 
 foreach port $spine_ports {
   set pin_name [[[lindex [dict get $partition_iterms $port] 0] getMTerm] getName]
@@ -287,9 +246,9 @@ foreach port $spine_ports {
     set direction [expr {$difference > 0 ? 1 : -1}]
     incr delays
     if {$direction > 0} {
-      set register_head [delay_ahead $register_head ${port}_balance_$delays]
+      set register_head [delay_ahead $register_head ${port}_balance_$delays $balance_delay]
     } else {
-      set spine_head [delay_ahead $spine_head ${port}_balance_$delays]
+      set spine_head [delay_ahead $spine_head ${port}_balance_$delays $balance_delay]
     }
     if {$delays > 40} {
       utl::error FLW 63 "$port not balanced after 40 delay buffers"

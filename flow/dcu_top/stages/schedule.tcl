@@ -10,85 +10,12 @@ estimate_parasitics -placement
 # derates come off for this stage and the constraints are read again at its end.
 unset_timing_derate
 
-proc sink_name {pin} {
-  return [string map {. /} [get_full_name $pin]]
-}
-
-proc scheduled {pin} {
-  global skew_schedule
-  foreach row $skew_schedule {
-    if {[string match [lindex $row 0] [sink_name $pin]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Offsets count from the mean arrival of the clock's unscheduled registers.
-# The clock stage balances the partitions' registers to the top's, so the
-# top's own registers stand for the whole tree.
-proc reference_arrival {clock corner} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {![is_register [$iterm getInst]] || [ungated_root [$iterm getNet]] ne $clock || [scheduled $pin]} {
-      continue
-    }
-    set total [expr {$total + [sink_arrival $pin $corner]}]
-    incr count
-  }
-  return [expr {$total / $count}]
-}
-
-# macro clock pins of a row, as database pins
-proc row_iterms {pattern} {
-  set found {}
-  foreach iterm [macro_clock_iterms] {
-    if {[string match $pattern [string map {. / \\ {}} [iterm_name $iterm]]]} {
-      lappend found $iterm
-    }
-  }
-  if {[llength $found] == 0} {
-    utl::error FLW 70 "schedule row $pattern matches no macro clock pin; the top schedules macro pins only"
-  }
-  return $found
-}
+source $flow_root/dcu_top/clock_procs.tcl
 
 proc next_name {} {
   global schedule_buffers
   incr schedule_buffers
   return schedule_$schedule_buffers
-}
-
-proc miss {pin target_ss target_ff} {
-  return [expr {max(abs([sink_arrival $pin ss] - $target_ss), abs([sink_arrival $pin ff] - $target_ff))}]
-}
-
-# a delay cell ahead of the head of the pin's buffers, beside it; the new head
-proc add_delay {head} {
-  global schedule_delay
-  lassign [$head getLocation] x y
-  insert_buffer -buffer_cell $schedule_delay -load_pins [sta_pin [$head findITerm A]] \
-    -location [list [microns $x] [microns $y]] -buffer_name [next_name] -net_name schedule
-  estimate_parasitics -placement
-  return [[driver_iterm [[$head findITerm A] getNet]] getInst]
-}
-
-proc remove_delay {head} {
-  set input_net [[$head findITerm A] getNet]
-  set output_net [[$head findITerm Y] getNet]
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set next [$iterm getInst]
-      $iterm disconnect
-      $iterm connect $input_net
-    }
-  }
-  odb::dbInst_destroy $head
-  odb::dbNet_destroy $output_net
-  estimate_parasitics -placement
-  return $next
 }
 
 # The clock stage hangs each scheduled macro pin on a spine buffer of its
@@ -103,7 +30,7 @@ proc schedule_pin {iterm target_ss target_ff} {
   set count 0
   while 1 {
     set before [miss $pin $target_ss $target_ff]
-    set head [add_delay $head]
+    set head [delay_ahead $head [next_name] $::schedule_delay]
     if {[miss $pin $target_ss $target_ff] >= $before} {
       set head [remove_delay $head]
       break

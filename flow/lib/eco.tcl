@@ -1,0 +1,333 @@
+source [file join [file dirname [info script]] flow.tcl]
+source $flow_root/lib/backend.tcl
+source $flow_root/$::env(LEVEL)/place.tcl
+source $flow_root/$::env(LEVEL)/eco.tcl
+
+# Sign-off read the same hold as the flow's extraction at every register and
+# macro input of the routed top (run top-chain-end), so the ECO needs no
+# margin against sign-off there. It still aims a few ps above zero, for the
+# nets that a repair splits, which it times without wires until they are
+# routed and extracted again. Where a level's own hold margin is larger, that
+# margin is the target. Paths from input ports are not covered, because
+# sign-off picks the register at the mean clock arrival for each corner alone
+# and read them up to 15 ps worse than the flow, which picks one for both.
+if {![info exists eco_hold_margin_ps]} {
+  set eco_hold_margin_ps 4
+}
+set hold_target_ps [expr {max($hold_margin_ps, $eco_hold_margin_ps)}]
+
+# Extraction runs in a session of its own, since it rewrites the routed wires
+# of the session that runs it and the next detailed route then reroutes every
+# net. The kit has one set of rules, so one SPEF serves every corner.
+proc read_extraction {odb} {
+  global build flow_root eco_corners
+  set ::env(DB) $odb
+  set ::env(SPEF) $build/12_eco.spef
+  exec openroad -no_init -no_splash -exit $flow_root/lib/extract.tcl >& $build/12_eco.extract.log
+  foreach corner $eco_corners {
+    read_spef -corner $corner $build/12_eco.spef
+  }
+  report_parasitic_annotation
+}
+
+proc eco_figures {} {
+  global hold_target_ps
+  set figures {}
+  foreach name [get_scenes] {
+    set scene [sta::find_scene $name]
+    dict set figures setup $name [expr {1e12 * [sta::worst_slack_scene $scene max]}]
+    dict set figures hold $name [expr {1e12 * [sta::worst_slack_scene $scene min]}]
+  }
+  set short {}
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_target_ps -group_path_count 1000000 \
+      -endpoint_path_count 1] {
+    dict set short [get_full_name [get_property $path endpoint]] 1
+  }
+  dict set figures short [dict size $short]
+  dict set figures slew [sta::max_slew_violation_count]
+  dict set figures capacitance [sta::max_capacitance_violation_count]
+
+  # sta::max_fanout_violation_count crashes in this release, so the report is counted
+  tee -variable checks -quiet {report_check_types -max_fanout -violators}
+  dict set figures fanout [regexp -all {VIOLATED} $checks]
+  return $figures
+}
+
+proc eco_summary {figures} {
+  global hold_target_ps
+  set setup [lmap {name slack} [dict get $figures setup] {format "%s %+.1f" $name $slack}]
+  set hold [lmap {name slack} [dict get $figures hold] {format "%s %+.1f" $name $slack}]
+  return [format "setup %s ps, hold %s ps, %d hold endpoints under %.1f ps, %d slew, %d capacitance, %d fanout" \
+    [join $setup ", "] [join $hold ", "] [dict get $figures short] $hold_target_ps \
+    [dict get $figures slew] [dict get $figures capacitance] [dict get $figures fanout]]
+}
+
+proc eco_met {figures} {
+  foreach slack [dict values [dict get $figures setup]] {
+    if {$slack < 0} {
+      return 0
+    }
+  }
+  foreach count {short slew capacitance fanout} {
+    if {[dict get $figures $count] > 0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc report_worst_paths {file} {
+  global eco_corners
+  report_checks -path_delay max -scenes [lindex $eco_corners 0] -group_path_count 10 -endpoint_path_count 1 \
+    -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $file
+  foreach corner $eco_corners {
+    report_checks -path_delay min -scenes $corner -group_path_count 10 -endpoint_path_count 1 \
+      -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $file
+  }
+}
+
+proc cell_snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+proc net_terminals {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set terminals [lmap iterm [$net getITerms] {iterm_name $iterm}]
+    lappend terminals {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+    dict set nets [$net getName] [lsort $terminals]
+  }
+  return $nets
+}
+
+# A net named as an instance cannot be told apart from it in the SPEF or the
+# netlist, so such a net takes the suffix _net, as the tree's nets do.
+proc rename_clashing_nets {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} {
+      continue
+    }
+    set new ${name}_net
+    for {set index 1} {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {incr index} {
+      set new ${name}_net$index
+    }
+    puts "eco: net $name renamed $new"
+    $net rename $new
+    incr renamed
+  }
+  return $renamed
+}
+
+load_routing_stage 11_route.odb $eco_corners
+set_routing
+dont_use_flow_cells
+set block [ord::get_db_block]
+puts [format "eco: hold target %.1f ps, setup margin %.1f ps, at most %d rounds on %s" \
+  $hold_target_ps $setup_margin $eco_rounds [join $eco_corners " and "]]
+
+# parasitics before repair
+set changed [rename_clashing_nets]
+if {$changed > 0} {
+  write_db $build/12_eco.extract.odb
+  read_extraction $build/12_eco.extract.odb
+  file delete $build/12_eco.extract.odb
+} else {
+  read_extraction $build/11_route.odb
+}
+set figures [eco_figures]
+puts "stage 12_eco before: [eco_summary $figures]"
+report_corners 12_eco.before
+report_worst_paths $build/12_eco.before.paths.txt
+
+# A delay cell takes about 25 ps at SS, and the nets it splits read no wire
+# until they are extracted again, so it goes only where setup has twice that
+# above its margin.
+set hold_delay_cell BUFx2_ASAP7_75t_R
+set hold_delay_setup_ps 50
+
+# A level's own clock settings, if it has them, are set again on the
+# extracted wires ahead of the first repair.
+set clock_script $flow_root/$::env(LEVEL)/eco_clock.tcl
+set clock_pending [file exists $clock_script]
+
+for {set round 1} {$round <= $eco_rounds && ($clock_pending || ![eco_met $figures])} {incr round} {
+  set start [clock seconds]
+  set cells [cell_snapshot]
+  set terminals [net_terminals]
+  global_route -start_incremental
+  if {$clock_pending} {
+    source $clock_script
+    set clock_pending 0
+  }
+
+  # repair on the extracted parasitics
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+  repair_timing -hold -hold_margin $hold_target_ps -setup_margin $setup_margin
+
+  # Hold repair can leave endpoints (RSZ-0064) where a buffer at the driver
+  # would cost its other loads setup. Each gets a delay cell of its own.
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set inserted 0
+    set seen {}
+    foreach path [find_timing_paths -path_delay min -slack_max $hold_target_ps -group_path_count 1000000 \
+        -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin is_port] || [dict exists $seen [get_full_name $pin]]} {
+        continue
+      }
+      dict set seen [get_full_name $pin] 1
+      set setup_slack [get_property $pin slack_max]
+      if {[string is double -strict $setup_slack] && $setup_slack < $setup_margin + $hold_delay_setup_ps} {
+        puts [format "eco: %s left at %.1f ps of hold, for want of setup" [get_full_name $pin] [get_property $path slack]]
+        continue
+      }
+      insert_buffer -buffer_cell $hold_delay_cell -load_pins $pin -buffer_name hold_eco${round}_ \
+        -net_name hold_eco${round}_net_
+      incr inserted
+    }
+    puts "eco: pass $pass put $inserted delay cells ahead of hold endpoints"
+    if {$inserted == 0} {
+      break
+    }
+  }
+  incr changed [rename_clashing_nets]
+
+  # what the repair changed
+  set added 0
+  set resized 0
+  set reroute {}
+  dict for {name terms} [net_terminals] {
+    if {![dict exists $terminals $name] || [dict get $terminals $name] ne $terms} {
+      dict set reroute $name 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name]} {
+      incr added
+    } elseif {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+      incr resized
+    }
+  }
+  set removed [expr {[dict size $cells] + $added - [llength [$block getInsts]]}]
+  if {$added + $resized + $removed + [dict size $reroute] == 0} {
+    global_route -end_incremental
+    puts "stage 12_eco round $round: the repair changed nothing"
+    break
+  }
+
+  # only new and resized cells move
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+        && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+
+  # nets whose pins changed or moved lose their wires
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set reroute [$net getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $reroute] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $build/12_eco.round$round.congestion.rpt
+
+  # DRT-1231 can name pins on nets that the ECO left alone. Their wires go
+  # too, and the router runs again.
+  set drc_report $build/12_eco.round$round.drc.rpt
+  for {set attempt 1} {1} {incr attempt} {
+    set route_log $build/12_eco.round$round.route.log
+    set failed [catch {tee -file $route_log [list detailed_route -output_drc $drc_report \
+      -drc_report_iter_step 5 -verbose 1]} message]
+    if {!$failed} {
+      break
+    }
+    set file [open $route_log]
+    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} [read $file]]
+    close $file
+    if {$message ne "DRT-1231" || $attempt == 3 || [llength $pins] == 0} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$split + 1}] end]]}]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::error FLW 61 "DRT-1231 names pin $pin, which the database does not hold"
+      }
+      set net [$iterm getNet]
+      puts "eco: $pin has no access point, so [$net getName] is routed again"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  set markers [report_route_violations $drc_report]
+  if {$markers > 0} {
+    utl::error FLW 62 "$markers route markers after the ECO's detailed routing"
+  }
+  set antenna_nets [check_antennas -report_file $build/12_eco.round$round.antenna.rpt]
+  if {$antenna_nets > 0} {
+    utl::error FLW 63 "$antenna_nets nets break the antenna rules after the ECO's detailed routing"
+  }
+  incr changed
+
+  # parasitics of the new wiring
+  write_db $build/12_eco.extract.odb
+  read_extraction $build/12_eco.extract.odb
+  file delete $build/12_eco.extract.odb
+  set figures [eco_figures]
+  puts [format "stage 12_eco round %d: %s; %d cells added, %d resized, %d removed, %d nets routed again, %d markers, %d s" \
+    $round [eco_summary $figures] $added $resized $removed [dict size $reroute] $markers \
+    [expr {[clock seconds] - $start}]]
+}
+
+if {![eco_met $figures]} {
+  utl::warn FLW 64 "the ECO ends short of its targets: [eco_summary $figures]"
+}
+report_corners 12_eco
+report_worst_paths $build/12_eco.paths.txt
+report_hold_buffers
+record_stage 12_eco
+
+# an unchanged database is kept as it was routed
+if {$changed > 0} {
+  save_stage 12_eco
+} else {
+  file copy -force $build/11_route.odb $build/12_eco.odb.part
+  file rename -force $build/12_eco.odb.part $build/12_eco.odb
+}

@@ -83,16 +83,26 @@ foreach clock $capture_clocks {
   set_input_delay -clock $clock -min 150 $capture_inputs
 }
 
+# Implementation times the host and sequencer inputs 80 ps later than their
+# budgets. The assembled block counts a budget from the mean arrival of every
+# register, the partitions' included, and flat timing of the routed top (run
+# top-clean) put that reference 62 ps later at SS than the top alone did.
+if {$constraint_mode eq "flow"} {
+  set input_flow_margin 80
+} else {
+  set input_flow_margin 0
+}
+
 # host streams
 set host_inputs [get_ports {host_up_valid host_up_data[*] host_dn_ready}]
-set_input_delay {*}$core -max 400 $host_inputs
+set_input_delay {*}$core -max [expr {400 + $input_flow_margin}] $host_inputs
 set_input_delay {*}$core -min 0 $host_inputs
 set host_outputs [get_ports {host_up_ready host_dn_valid host_dn_data[*]}]
 set_output_delay {*}$core -max 450 $host_outputs
 set_output_delay {*}$core -min 0 $host_outputs
 
 # sequencer
-set_input_delay {*}$core -max 350 [get_ports seq_trigger]
+set_input_delay {*}$core -max [expr {350 + $input_flow_margin}] [get_ports seq_trigger]
 set_input_delay {*}$core -min 0 [get_ports seq_trigger]
 set_output_delay {*}$core -max 350 [get_ports {seq_done seq_fail}]
 set_output_delay {*}$core -min 0 [get_ports {seq_done seq_fail}]

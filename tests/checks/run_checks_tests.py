@@ -17,6 +17,7 @@ TOP = SCRATCH / "top"
 FLAT = SCRATCH / "flat"
 BAD = SCRATCH / "bad"
 GRID = SCRATCH / "grid"
+SIGNOFF = ROOT / "build" / "signoff"
 OPENROAD = ["openroad", "-no_init", "-no_splash", "-exit"]
 ODB_PYTHON = ["openroad", "-python", "-no_splash", "-exit"]
 TIMEOUT_S = 7200
@@ -79,13 +80,16 @@ def prepare(refresh):
     (BAD / "gate_test_enable_low.v").write_text(text[:gate.start(2)] + "1'b0" + text[gate.end(2):])
 
 
-def cases():
+def cases(signoff):
     python = [sys.executable]
     tree = ["--db", TRIAL / "tree.odb", "--estimate"]
     scheduled = ["--db", TRIAL / "scheduled.odb", "--estimate", "--schedule", f"dcu_channel={HERE / 'skew_schedule.tcl'}"]
     late = ["--db", TRIAL / "late_sinks.odb", "--estimate", "--schedule", f"dcu_channel={HERE / 'skew_schedule.tcl'}"]
     channel_netlist = ["--netlist", f"dcu_channel={FLAT / 'dcu_channel.v'}"]
     top_netlists = ["--netlist", f"dcu_top={ROOT / 'build' / 'dcu_top' / 'synth.v'}", "--netlist", f"dcu_channel={FLAT / 'dcu_channel.v'}"]
+    routed = [argument for level in ("dcu_top", "dcu_channel") for argument in
+              ("--netlist", f"{level}={signoff / level / 'layout' / 'final.v'}", "--parasitics", f"{level}={signoff / level / 'parasitics'}")]
+    copies_alone = routed + ["--schedule", f"dcu_top={HERE / 'top_schedule_empty.tcl'}"]
     return [
         ("utilization", "placed partition, before the tree and repair", "fail",
          ODB_PYTHON + [CHECKS / "utilization.py", BASE / "dcu_channel.7_place.odb"]),
@@ -98,6 +102,9 @@ def cases():
         ("schedule", "trial tree, write clocks scheduled", "pass", python + [CHECKS / "schedule.py"] + scheduled),
         ("schedule", "FF target copied from SS (DR-10)", "fail",
          python + [CHECKS / "schedule.py"] + scheduled[:3] + ["--schedule", f"dcu_channel={HERE / 'skew_schedule_wrong_ff.tcl'}"]),
+        ("schedule", "routed top, the partition's rows in each copy", "pass", python + [CHECKS / "schedule.py"] + copies_alone),
+        ("schedule", "routed top, 150 fF on one copy's lane 1 read clock", "fail",
+         python + [CHECKS / "schedule.py"] + copies_alone + ["--sdc", HERE / "schedule_late_copy.sdc"]),
         ("port_skew", "trial tree", "pass", python + [CHECKS / "port_skew.py"] + tree),
         ("port_skew", "trial tree, one port register behind 4 buffers", "fail", python + [CHECKS / "port_skew.py"] + late[:3]),
         ("hold_buffers", "trial tree", "pass", ODB_PYTHON + [CHECKS / "hold_buffers.py", TRIAL / "tree.odb"]),
@@ -143,12 +150,13 @@ def main():
     parser = argparse.ArgumentParser(description="runs each of the project's checks on good and bad inputs")
     parser.add_argument("--refresh", action="store_true", help="copy the flow's placed partition again and remake the inputs")
     parser.add_argument("--only", nargs="+", help="checks to run")
+    parser.add_argument("--signoff", type=Path, default=SIGNOFF, help="the folder of make signoff's runs, whose routed levels the flat cases read")
     arguments = parser.parse_args()
     prepare(arguments.refresh)
     misses = 0
     log = SCRATCH / "tests"
     log.mkdir(parents=True, exist_ok=True)
-    for number, (check, description, expected, command) in enumerate(cases(), 1):
+    for number, (check, description, expected, command) in enumerate(cases(arguments.signoff), 1):
         if arguments.only and check not in arguments.only:
             continue
         result = subprocess.run([str(part) for part in command], cwd=ROOT, capture_output=True, text=True, timeout=TIMEOUT_S)

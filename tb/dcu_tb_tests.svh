@@ -882,8 +882,56 @@
       ring_expect(hop, 6'h0, hop == 0 ? TOP_ID : CHANNEL_ID, "ID after the core clock ran again");
     end
 
+    // The core clock stops just after the second to fifth core edge that follows the node's sample of the read's
+    // last flit, so some stops fall just after the read was acknowledged. A read answered without the error bit
+    // was finished before the stop, and the write that meets the stopped clock must then not be carried out
+    // once the clock runs. A read answered with the error bit may leave its access pending, and the write's
+    // outcome is then undefined.
+    stage = "ring write behind an access acknowledged just before the core clock stopped";
+    for (int k = 0; k < 20; k++) begin
+      int hop = k % 5;
+      int edges = 2 + k / 5;
+      bit [5:0] address = (hop == 0) ? TOP_PATTERN_LENGTH + 6'd2 : CHANNEL_SAMPLE_COUNT;
+      bit [31:0] kept = (hop == 0) ? model_pattern_length[2] : model_sample_count[hop - 1];
+      bit [31:0] written = 32'(8 * k + 648);
+      bit [31:0] data;
+      bit read_error;
+      fork
+        ring_access(RING_READ, hop, 6'h0, 32'h0, replied, read_error, data);
+        begin
+          wait (ring_in_valid);
+          repeat (3 + hop) @(ring_tick);
+          repeat (edges) @(core_tick);
+          #0.1;
+          core_running = 1'b0;
+        end
+      join
+      if (!replied) begin
+        fail($sformatf("no reply to a read of hop %0d with the core clock stopped %0d edges after its last flit", hop, edges));
+      end else if (read_error ? data != 32'h0 : data != (hop == 0 ? TOP_ID : CHANNEL_ID)) begin
+        fail($sformatf("read of hop %0d answered with error bit %0d and data %h", hop, read_error, data));
+      end
+      ring_access(RING_WRITE, hop, address, written, replied, error, data);
+      if (!replied) begin
+        fail($sformatf("no reply to a write of hop %0d with its core clock stopped", hop));
+      end else if (!error || data != 32'h0) begin
+        fail($sformatf("write of hop %0d with its core clock stopped was answered with error bit %0d and data %h", hop, error, data));
+      end
+      core_running = 1'b1;
+      wait_cycles(20);
+      ring_read(hop, address, data);
+      if (!read_error && data != kept) begin
+        fail($sformatf("hop %0d register %h reads %h after a write that met the core clock stopped %0d edges after an acknowledged read, expected %h",
+                       hop, address, data, edges, kept));
+      end
+      if (hop == 0) model_pattern_length[2] = data;
+      else model_sample_count[hop - 1] = data;
+      if (hop == 1) note($sformatf("core clock stopped %0d edges after the read's last flit: read error bit %0d, register %h", edges, read_error, data));
+    end
+
     // the clock runs again while the node still waits for the old acknowledge to fall, so the write may still be
     // served; whether it was is what its reply says
+    stage = "ring write as the core clock runs again";
     for (int k = 0; k < 5; k++) begin
       int hop = k;
       bit [5:0] address = (hop == 0) ? TOP_PATTERN_LENGTH + 6'd2 : CHANNEL_SAMPLE_COUNT;

@@ -25,19 +25,82 @@ chip-level signal is routed across it.
 Hand-off views
 --------------
 
-``make views`` builds the views of ``dcu_top`` into ``build/views/dcu_top/``
-and those of the partition into ``build/views/dcu_channel/``.
+``make handoff LEVEL=dcu_top`` takes the views of the routed top from the back
+end, writes its constraints, and copies them into ``build/handoff/dcu_top/``
+with their SHA-256 sums in ``SHA256SUMS``. ``LEVEL=dcu_channel`` does the same
+for the partition, whose views chip integration needs only where it reads the
+top's netlist with its hierarchy. A view that is out of date with its inputs is rebuilt
+first, so the target can take hours after a change. The rules are in
+``flow/handoff.mk``.
 
-=========  ==================================================================
-View       Contents
-=========  ==================================================================
-GDS        the routed top with the four partitions merged
-LEF        abstract of the top, with pins and obstructions
-Liberty    timing model, one file for each corner (SS, FF and TT)
-Netlist    the final Verilog netlist, with scan
-SPEF       extracted parasitics, one file for each corner
-SDC        constraints for the ``func`` and the ``shift`` mode
-=========  ==================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 12 40
+
+   * - File
+     - Made by
+     - Corner or mode
+     - Read by
+   * - ``LEVEL.gds``
+     - ``make gds``: ``flow/lib/stream.py`` streams ``final.def`` with the
+       kit's cell layouts; the top's merges the partition's ``final.gds``
+     - all
+     - sign-off drc and lvs of the level; the partition's also by the top's
+       sign-off, as the block's layout
+   * - ``LEVEL.lef``
+     - ``make views``: ``flow/lib/views.tcl``, ``write_abstract_lef`` of
+       ``final.odb``
+     - all
+     - the partition's by the top's flow from its floorplan on and by the
+       top's sign-off; the top's by no check
+   * - ``LEVEL.ss.lib``, ``LEVEL.tt.lib``, ``LEVEL.ff.lib``
+     - ``make views``: ``flow/lib/views.tcl``, ``write_timing_model`` with one
+       corner loaded, from that corner's SPEF and the views constraints
+     - SS, TT, FF
+     - the partition's SS and FF views by the top's flow, and all three by
+       the top's sign-off timing; the top's by no check
+   * - ``LEVEL.v``
+     - ``make views``: ``flow/lib/views.tcl``, ``write_verilog`` of
+       ``final.odb`` without fill
+     - all
+     - the netlist that sign-off exports from ``final.odb`` is the same apart
+       from the tap cells, which it leaves out; that export is what the scan
+       shift and flat timing scripts read
+   * - ``LEVEL.ss.spef``, ``LEVEL.tt.spef``, ``LEVEL.ff.spef``
+     - ``make views``: ``flow/lib/views.tcl``, ``extract_parasitics`` of
+       ``final.odb``
+     - SS, TT, FF (one extraction)
+     - the Liberty step; sign-off extracts its own parasitics, equal to these
+       but for the date line, and its timing and the project's clock and flat
+       timing scripts read those
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - ``make handoff``: ``scripts/report/handoff_sdc.tcl``, ``write_sdc`` of
+       ``constraints/LEVEL.func.sdc`` and ``constraints/LEVEL.shift.sdc`` on
+       ``final.odb`` with the SPEF of every corner
+     - ``func``, ``shift``
+     - no check reads the written file; sign-off times its two modes from
+       the constraint files that it is written from
+
+LEVEL stands for ``dcu_top`` or ``dcu_channel``. The kit has one set of
+extraction rules, so the three SPEF files are copies of one extraction, and
+the corners differ only in their Liberty.
+
+The mode files of ``constraints/`` source ``LEVEL.sdc``, which in turn sources
+the sign-off command's procedures that count a port budget from the mean
+clock arrival. The hand-off constraints therefore are not those files but the
+timer's account of them on the routed database: every loop unrolled, clocks
+propagated, ``scan_en`` held by case analysis, and each budget counted from a
+named register pin, the one nearest the mean arrival of its clock at SS, TT
+and FF together. They need nothing else, and their times are in ps,
+capacitances in fF and resistances in kohm, the units of the kit's Liberty.
+Read back alone in OpenSTA with the kit's Liberty and the hand-off netlist and
+SPEF, the partition's files of run ``channel-clean`` gave the sign-off's worst
+slacks in ``func`` (setup +13.4 ps at SS, hold +24.6 ps at SS and +6.7 ps at
+FF). In ``shift`` they gave +7.4 ps of hold at FF, as did the constraints that
+the sign-off command wrote for its own run when read the same way, against
+the +6.7 ps that it reported. The top's files of run ``top-chain-end`` gave
+setup +56.8 ps at SS (sign-off +55.7 ps) and hold -10.6 ps at FF, the open
+hold miss at the store's inputs.
 
 The kit's SRAMs (fakeram_256x128, fakeram_256x64, fakeregfile_128x64) have no
 layout and only a typical timing view. Their cells are empty in the GDS, and

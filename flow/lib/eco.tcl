@@ -329,5 +329,6 @@ if {$changed > 0} {
   save_stage 12_eco
 } else {
   file copy -force $build/11_route.odb $build/12_eco.odb.part
+  file mtime $build/12_eco.odb.part [clock seconds]
   file rename -force $build/12_eco.odb.part $build/12_eco.odb
 }

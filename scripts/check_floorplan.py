@@ -518,10 +518,10 @@ def check_chains(layout, settings, target, findings, partition_roots):
             fault = f"the chain ends on the synchronizer stage {last.getName()}"
         if fault is None and not elements:
             fault = "the chain holds nothing"
-        # a level's own flops go ahead of the partitions' chains, which follow in order
+        # the partitions' chains come first, in order, and the level's own flops follow them
         joined = [position for position, element in enumerate(elements) if is_partition(element)]
-        if fault is None and joined and any(not is_partition(element) for element in elements[joined[0]:]):
-            fault = f"{len(elements) - joined[0] - len(joined)} of its flops come after {elements[joined[0]].getInst().getName()}'s chain"
+        if fault is None and joined and joined[-1] != len(joined) - 1:
+            fault = f"{joined[-1] + 1 - len(joined)} of its flops come ahead of {elements[joined[-1]].getInst().getName()}'s chain"
         names = [elements[position].getInst().getName() for position in joined]
         if fault is None and names != sorted(names):
             fault = f"the partitions' chains follow in the order {', '.join(names)}"

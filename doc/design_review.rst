@@ -166,14 +166,14 @@ why it is still open.
        partition pitch is a whole number of M6 strap pitches.
      - Sign-off grid and ir at the top, and a count of grid connections on
        each partition instance.
-     - partly: the grid-joins check finds every M6 strap of each partition
-       joined to M7 (22 VDD and 23 VSS straps, 396 and 414 via arrays each)
-       on the top's power-grid stage, and fails when one strap's vias are
-       taken out; the partition's drop, fed only at those joins, is 0.95%
-       (``channel-clean``); on the routed top the joins are the same and
-       sign-off's grid check passes, while its ir check fails at 2.85% (VDD)
-       and 4.91% (VSS) against 2%, worst at the partitions' centres
-       (``top-clean``)
+     - passed: the grid-joins check finds every M6 strap of each partition
+       joined to M7 (22 VDD and 23 VSS straps) on the routed top, and fails
+       when one strap's vias are taken out. With M7 every 2.56 um per rail
+       over the partitions, M8 on the partition's M6 pin pairs and M9 every
+       8.64 um, sign-off's ir check passes at both levels: the partition
+       0.84% (VDD) and 0.71% (VSS) fed only at those joins (run
+       ``channel-release``), the top 0.84% (VDD) and 0.78% (VSS) against 2% (run ``top-release``,
+       whose ir check failed only on a pending row under which nothing failed)
    * - SR-1
      - Words captured before the trigger wait in the FIFO, and the run
        starts on them, so its first samples are from before the trigger.
@@ -225,7 +225,8 @@ why it is still open.
        partition's run. The partition's analysis feeds its M6 pins only
        at the points where the top's M7 straps cross them.
      - Sign-off ir at both levels with those feed points.
-     - open: feed points written for both levels; ir not run
+     - passed: sign-off ir at both levels with those feed points (runs
+       ``channel-release`` and ``top-release``)
    * - SR-6
      - No bound was set on when a reply arrives, and a node with its core side
        in reset did not answer. A request sent while a reply was still on

@@ -18,3 +18,7 @@ channel-clean,dcu_channel,final,13.4,0.0,6.7,0,0,55.7,3357.0,9306.6,24076,"make 
 top-routed1,dcu_top,final,22.4,0.0,-37.3,0,0,50.1,1300.5,89994.4,18220,"first routed top on the first routed partition's views; 32 spine nets named as their buffers lost their parasitics; hold -37.3 ps SS, -11.4 ps FF; see top_routed.rst"
 top-clean,dcu_top,final,55.2,0.0,2.3,0,0,50.1,1030.7,89994.4,19168,"make signoff from the empty-build clone at 0db82ed; hold buffers 7.75%; whole sign-off SIGNOFF FAIL: equiv and rtl (3 partition scan inputs rewired by stitching), ir VDD 2.85% VSS 4.91%; flat setup -3.3 ps; see top_routed.rst"
 top-chain-end,dcu_top,final,55.7,0.0,-10.6,0,0,50.2,,89994.4,19210,"rerun from global placement with the top's scan flops after the last partition; equiv, rtl, crossings and structure pass; sign-off timing: hold FF -10.6 ps at 23 of the store's data inputs; hold buffers 7.94%; see top_routed.rst"
+top-trial,dcu_top,final,28.2,0.0,7.3,0,0,50.2,1373.6,89994.4,19251,"from synthesis with the 80 ps flow margin on the host and sequencer inputs and the earlier grid, on the partition of channel-clean; flow extraction; flat timing +13.4 ps setup, +5.7 ps hold; hold buffers 8.15% at global route; see top_closure.rst"
+top-grid,dcu_top,11_route,25.7,0.0,5.7,0,0,50.2,1373.6,89994.4,19251,"as top-trial with the new upper grid: global route identical (setup +20.5 ps, FF hold +19.7 ps), 0 markers, flow extraction before the ECO; ECO round 1 with the clock step: setup +37.7 ps, FF hold +0.1 ps at 26 endpoints under 4 ps, 34 cells added, 0 markers; stopped in round 2 to free the cores for channel-release and top-release"
+channel-release,dcu_channel,final,19.9,0.0,6.3,0,0,55.7,3357.0,9306.6,24076,"make signoff from an empty build (route at e2242f5, ECO stage and sign-off at 804eebe..356a568): ECO changed nothing; SIGNOFF PASS, 28 checks; IR 0.84% VDD 0.71% VSS; see release.rst"
+top-release,dcu_top,final,117.3,0.0,6.2,0,0,50.2,1386.3,89994.4,19405,"make signoff from an empty build with channel-release (90 min to GDS, ECO one round with the clock step, 0 markers); hold buffers 9.07%; SIGNOFF FAIL: gatesim (final netlist, test=readout), slack and ir only on stale open-item rows, 26 passed; IR 0.84% VDD 0.78% VSS; flat +19.9/+2.4 ps; store schedule row -132.4 ps SS; see release.rst"

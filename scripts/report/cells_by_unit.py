@@ -34,6 +34,7 @@ ADDED = (
     ("load", "repair buffers"),
     ("rebuffer", "repair buffers"),
     ("split", "repair buffers"),
+    ("clone", "repair clones"),
     ("input", "port buffers"),
     ("output", "port buffers"),
     ("PHY", "taps"),

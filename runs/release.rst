@@ -104,7 +104,12 @@ core_clk insertion SS (ps)              449.8             456.3
 unscheduled skew across levels (ps)     80.5              78.4
 ======================================  ================  ================
 
-The top's own checks, run by make after the sign-off run: OWN_SUMMARY
+The make run ended ``23 passed, 2 failed``: the top's sign-off run and its
+schedule check. The top's own checks that passed: utilization and channels
+(widest 9.5 um), hold buffers (9.07%), SLVT (9.30%; 4.38% with the
+partitions), scan shift through all seven chains (1,083 s), floorplan, xprop,
+flat timing, grid joins, insertion (456.3 ps SS), skew (78.4 ps across the
+levels at SS), port skew (8.3 ps) and clock slew (no clock-path limit set).
 
 Of the own checks only the schedule check fails, on the store row. The ECO
 stage had set the store pins within 4 ps of their targets from the registers'

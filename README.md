@@ -48,7 +48,7 @@ spans).
 | DRC, routing markers | none beyond a stock block's | 0 markers at both levels; drc and lvs pass | both release runs |
 | Power at the workload | reported | partition 57.2 mW, top 269.7 mW | both release runs |
 | Partition cells | 25,000 planned, 50,000 limit | 18,858 synthesized, 24,076 routed | `channel-release` |
-| CI (`bash .ci/run`) | about 20 minutes | 8.6 minutes, 10 passed, 0 failed | clean clone of commit `356a568`, empty HOME |
+| CI (`bash .ci/run`) | about 20 minutes | 6.6 minutes, 10 passed, 0 failed | clean clone of commit `00f119a`, empty HOME |
 
 The partition's outline is 97.632 x 97.68 um and the top's 212.976 x
 426.0 um. Timing that touches the SRAMs rests on their typical-only views

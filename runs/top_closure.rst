@@ -136,3 +136,22 @@ The ECO's clock step set the registers to 399.5 ps and the store pins within
 wires. Routed, those nets put the registers at 418.6 ps, 19 ps later, and the
 store pins stayed, so they now stand 32 ps early at SS. The clock step has to
 run again on the extraction that follows the ECO's own routing.
+
+After the release run the ECO stage was changed to measure the clock again
+once a round's routing is extracted, and to undo a balance move that leaves
+the registers farther off, and a store pin within half the tolerance is left
+alone. On a copy of the release top's ECO database (a scratch run of the
+stage at 8 threads, not through make), the first round took the registers
+from 418.6 to 381.7 ps as timed without the new nets' wires; once routed and
+extracted they read 402.2 ps against a target of 399.0 ps, and the store pins
+300.5 to 306.2 ps at SS against 302.2 ps and 178.4 to 181.9 ps at FF against
+180.2 ps:
+
+.. code-block:: text
+
+   stage 12_eco round 1: setup ss +38.8, ff +161.9 ps, hold ss +27.0, ff +6.2 ps, 0 hold endpoints under 4.0 ps, 0 slew, 0 capacitance, 0 fanout; 3 cells added, 0 resized, 5 removed, 8 nets routed again, 0 markers, 1498 s
+   eco clock core_clk: partition pins 220.7 ps, registers 402.2 ps, target 399.0 ps
+   eco clock u_exp_store.u_ram0.u_macro/clk: 303.9 / 181.8 ps at SS / FF against 302.2 / 180.2 ps
+   eco clock u_exp_store.u_ram3.u_macro/clk: 306.2 / 181.9 ps at SS / FF against 302.2 / 180.2 ps
+
+That run's second round and the schedule check on its result were not run.

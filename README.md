@@ -75,8 +75,10 @@ Open (each in `signoff/pending`):
   it takes an RTL change (which the freeze allows for a failing test) or a
   narrower interface rule.
 - The store row of the skew schedule lands 32 ps early at SS and 24 ps at
-  FF: the ECO stage sets the clock on the extracted wires but not again after
-  its own routing.
+  FF in the release run: the ECO stage set the clock on the extracted wires
+  but not again after its own routing. The stage now does (a scratch run put
+  the store pins within 4 ps of their targets), which no make run has
+  checked yet.
 - Mutant survivors above the bars, each with its reason.
 
 `signoff` runs with `--record` wrote `runs/signoff.csv`.

@@ -115,9 +115,9 @@ Of the own checks only the schedule check fails, on the store row. The ECO
 stage had set the store pins within 4 ps of their targets from the registers'
 mean, but it timed the nets that its new delay cells split without wires,
 and once routed those nets put the top's registers 19 ps later at SS (418.6
-against 399.5 ps), so the store pins now stand 32 ps early. The ECO stage
-now measures the clock again after its routing (see ``top_closure.rst``),
-which no make run has checked yet.
+against 399.5 ps), so the store pins now stand 32 ps early. A trial that
+measures the clock again after the ECO's routing is described in
+``top_closure.rst``; it is not in the flow.
 
 Weaknesses seen in this run
 ---------------------------

@@ -137,11 +137,10 @@ wires. Routed, those nets put the registers at 418.6 ps, 19 ps later, and the
 store pins stayed, so they now stand 32 ps early at SS. The clock step has to
 run again on the extraction that follows the ECO's own routing.
 
-After the release run the ECO stage was changed to measure the clock again
-once a round's routing is extracted, and to undo a balance move that leaves
-the registers farther off, and a store pin within half the tolerance is left
-alone. On a copy of the release top's ECO database (a scratch run of the
-stage at 8 threads, not through make), the first round took the registers
+After the release run a trial of the ECO stage measured the clock again once
+a round's routing was extracted, undid a balance move that left the
+registers farther off, and was run on a copy of the release top's ECO
+database at 8 threads, not through make. The first round took the registers
 from 418.6 to 381.7 ps as timed without the new nets' wires; once routed and
 extracted they read 402.2 ps against a target of 399.0 ps, and the store pins
 300.5 to 306.2 ps at SS against 302.2 ps and 178.4 to 181.9 ps at FF against
@@ -154,4 +153,15 @@ extracted they read 402.2 ps against a target of 399.0 ps, and the store pins
    eco clock u_exp_store.u_ram0.u_macro/clk: 303.9 / 181.8 ps at SS / FF against 302.2 / 180.2 ps
    eco clock u_exp_store.u_ram3.u_macro/clk: 306.2 / 181.9 ps at SS / FF against 302.2 / 180.2 ps
 
-That run's second round and the schedule check on its result were not run.
+The second measurement churned the ring_clk branch and two store pins (a
+move and its undo), and the second detailed route of the session then
+crashed the router in pin access:
+
+.. code-block:: text
+
+   Signal 11 received
+    8# drt::FlexPA::genInstRowPattern(std::vector<drt::frInst*, std::allocator<drt::frInst*> >&) in /usr/local/bin/openroad.bin
+
+The trial is not committed. Measuring the clock after the ECO's routing
+needs that pass in a session of its own (a second stage on the ECO's
+database), and the step must leave a pin alone when it is within tolerance.

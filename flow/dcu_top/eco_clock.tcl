@@ -38,27 +38,13 @@ foreach port $spine_ports {
   set target_offset [expr {[block_tree_path [lindex $blocks 0] $port] - [dict get $partition_register_lead_ps $port]}]
   set head [branch_head [sta::sta_to_db_pin [lindex $registers 0]] $port]
   set direction 0
-  set previous ""
   for {set step 1} {$step <= 6} {incr step} {
     set difference [expr {[mean_arrival $partition_pins] + $target_offset - [mean_arrival $registers]}]
     puts [format "eco clock %s: partition pins %.1f ps, registers %.1f ps, target %.1f ps" $port \
       [mean_arrival $partition_pins] [mean_arrival $registers] [expr {[mean_arrival $partition_pins] + $target_offset}]]
-
-    # a move past the target that left the registers farther off is undone
-    if {$difference * $direction < 0 && abs($difference) > abs($previous)} {
-      if {$direction > 0} {
-        set head [remove_delay $head]
-      } else {
-        set head [delay_ahead $head [eco_name ${port}_balance_eco] $balance_delay]
-      }
-      incr clock_changes
-      puts [format "eco clock %s: the last move undone, registers %.1f ps" $port [mean_arrival $registers]]
-      break
-    }
     if {abs($difference) <= $balance_tolerance_ps / 2.0 || $difference * $direction < 0} {
       break
     }
-    set previous $difference
     set direction [expr {$difference > 0 ? 1 : -1}]
     if {$direction > 0} {
       set head [delay_ahead $head [eco_name ${port}_balance_eco] $balance_delay]
@@ -81,8 +67,7 @@ foreach row $skew_schedule {
     set target_ff [expr {[reference_arrival $clock ff] + $ff_offset}]
     set pin [sta_pin $iterm]
     set head [branch_head $iterm $clock]
-    set steps [expr {[miss $pin $target_ss $target_ff] <= $schedule_tolerance_ps / 2.0 ? 0 : 6}]
-    for {set step 1} {$step <= $steps} {incr step} {
+    for {set step 1} {$step <= 6} {incr step} {
       set before [miss $pin $target_ss $target_ff]
       set late [expr {[sink_arrival $pin ss] - $target_ss + [sink_arrival $pin ff] - $target_ff > 0}]
       if {$late && [string match schedule* [$head getName]]} {

@@ -310,12 +310,6 @@ for {set round 1} {$round <= $eco_rounds && ($clock_pending || ![eco_met $figure
   write_db $build/12_eco.extract.odb
   read_extraction $build/12_eco.extract.odb
   file delete $build/12_eco.extract.odb
-
-  # The clock step times the nets that its delay cells split without wires,
-  # so the clock is measured again once they are routed.
-  if {[file exists $clock_script] && [info exists clock_changes] && $clock_changes > 0} {
-    set clock_pending 1
-  }
   set figures [eco_figures]
   puts [format "stage 12_eco round %d: %s; %d cells added, %d resized, %d removed, %d nets routed again, %d markers, %d s" \
     $round [eco_summary $figures] $added $resized $removed [dict size $reroute] $markers \

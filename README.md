@@ -76,9 +76,9 @@ Open (each in `signoff/pending`):
   narrower interface rule.
 - The store row of the skew schedule lands 32 ps early at SS and 24 ps at
   FF in the release run: the ECO stage set the clock on the extracted wires
-  but not again after its own routing. The stage now does (a scratch run put
-  the store pins within 4 ps of their targets), which no make run has
-  checked yet.
+  but not again after its own routing. A trial that does put the store pins
+  within 4 ps of their targets after one routed round, but its second routing
+  round in the same session crashed the router, so it is not in the flow.
 - Mutant survivors above the bars, each with its reason.
 
 `signoff` runs with `--record` wrote `runs/signoff.csv`.

@@ -5,7 +5,7 @@ import shutil
 
 import common
 
-BENCH = common.ROOT / "tests" / "checks" / "dcu_xprop_tb.sv"
+BENCH = common.ROOT / "scripts" / "checks" / "dcu_xprop_tb.sv"
 DONE = re.compile(r"^XPROP DONE seed (\d+) samples (\d+) unknown (\d+)$", re.M)
 UNKNOWN = re.compile(r"^XPROP UNKNOWN (\S+) at (\S+) ns$", re.M)
 TIMEOUT_S = 600

@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] .. .. constraints dcu_top.func.sdc]
+source [file join [file dirname [info script]] .. .. .. constraints dcu_top.func.sdc]
 
 # A load of 150 fF on the net into one copy's lane 1 read clock delays that
 # pin alone, since the pin has a clock buffer of its own.

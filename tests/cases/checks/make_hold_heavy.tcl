@@ -1,4 +1,4 @@
-set root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
+set root [file dirname [file dirname [file dirname [file dirname [file normalize [info script]]]]]]
 source $root/flow/lib/platform.tcl
 suppress_message STA 1212
 set_thread_count 4

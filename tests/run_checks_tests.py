@@ -7,8 +7,8 @@ import subprocess
 import sys
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parents[2]
-HERE = Path(__file__).resolve().parent
+ROOT = Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases" / "checks"
 CHECKS = ROOT / "scripts" / "checks"
 SCRATCH = ROOT / "build" / "checks"
 BASE = SCRATCH / "base"
@@ -43,18 +43,18 @@ def prepare(refresh):
         shutil.rmtree(TOP, ignore_errors=True)
         shutil.rmtree(FLAT, ignore_errors=True)
     if not (TRIAL / "late_sinks.odb").is_file():
-        step(OPENROAD + [HERE / "make_trial_tree.tcl"], TRIAL / "make_trial_tree.log",
+        step(OPENROAD + [CASES / "make_trial_tree.tcl"], TRIAL / "make_trial_tree.log",
              TRIAL_DB=BASE / "dcu_channel.7_place.odb", TRIAL_OUT=TRIAL)
     if not (TRIAL / "hold_heavy.odb").is_file():
-        step(OPENROAD + [HERE / "make_hold_heavy.tcl"], TRIAL / "make_hold_heavy.log", TRIAL_OUT=TRIAL)
+        step(OPENROAD + [CASES / "make_hold_heavy.tcl"], TRIAL / "make_hold_heavy.log", TRIAL_OUT=TRIAL)
     if not (TRIAL / "slvt_heavy.odb").is_file():
-        step(ODB_PYTHON + [HERE / "make_slvt_heavy.py", TRIAL / "tree.odb", TRIAL / "slvt_heavy.odb"], TRIAL / "make_slvt_heavy.log")
+        step(ODB_PYTHON + [CASES / "make_slvt_heavy.py", TRIAL / "tree.odb", TRIAL / "slvt_heavy.odb"], TRIAL / "make_slvt_heavy.log")
     if not (TOP / "top_wide_channel.odb").is_file():
-        step(OPENROAD + [HERE / "write_abstract.tcl"], TOP / "write_abstract.log", TRIAL_DB=TRIAL / "tree.odb", TRIAL_OUT=TOP)
-        step(OPENROAD + [HERE / "make_trial_top.tcl"], TOP / "make_trial_top.log", TRIAL_OUT=TOP)
+        step(OPENROAD + [CASES / "write_abstract.tcl"], TOP / "write_abstract.log", TRIAL_DB=TRIAL / "tree.odb", TRIAL_OUT=TOP)
+        step(OPENROAD + [CASES / "make_trial_top.tcl"], TOP / "make_trial_top.log", TRIAL_OUT=TOP)
     if not (FLAT / "FF.spef").is_file():
         for corner in ("SS", "FF"):
-            step(OPENROAD + [HERE / "make_flat_views.tcl"], FLAT / f"make_flat_views_{corner}.log",
+            step(OPENROAD + [CASES / "make_flat_views.tcl"], FLAT / f"make_flat_views_{corner}.log",
                  TRIAL_DB=TRIAL / "tree.odb", TRIAL_OUT=FLAT, TRIAL_CORNER=corner)
     if refresh or not (GRID / "gap.odb").is_file():
         grid = ROOT / "build" / "dcu_top" / "3_pdn.odb"
@@ -62,7 +62,7 @@ def prepare(refresh):
             sys.exit(f"run_checks_tests: {grid} is missing; make LEVEL=dcu_top pdn first")
         GRID.mkdir(parents=True, exist_ok=True)
         shutil.copy2(grid, GRID / "top.3_pdn.odb")
-        step(ODB_PYTHON + [HERE / "make_grid_gap.py", GRID / "top.3_pdn.odb", GRID / "gap.odb", "u_channel2", "VDD"],
+        step(ODB_PYTHON + [CASES / "make_grid_gap.py", GRID / "top.3_pdn.odb", GRID / "gap.odb", "u_channel2", "VDD"],
              GRID / "make_grid_gap.log")
     without_ff = BAD / "parasitics_without_ff"
     without_ff.mkdir(parents=True, exist_ok=True)
@@ -83,13 +83,13 @@ def prepare(refresh):
 def cases(signoff):
     python = [sys.executable]
     tree = ["--db", TRIAL / "tree.odb", "--estimate"]
-    scheduled = ["--db", TRIAL / "scheduled.odb", "--estimate", "--schedule", f"dcu_channel={HERE / 'skew_schedule.tcl'}"]
-    late = ["--db", TRIAL / "late_sinks.odb", "--estimate", "--schedule", f"dcu_channel={HERE / 'skew_schedule.tcl'}"]
+    scheduled = ["--db", TRIAL / "scheduled.odb", "--estimate", "--schedule", f"dcu_channel={CASES / 'skew_schedule.tcl'}"]
+    late = ["--db", TRIAL / "late_sinks.odb", "--estimate", "--schedule", f"dcu_channel={CASES / 'skew_schedule.tcl'}"]
     channel_netlist = ["--netlist", f"dcu_channel={FLAT / 'dcu_channel.v'}"]
     top_netlists = ["--netlist", f"dcu_top={ROOT / 'build' / 'dcu_top' / 'synth.v'}", "--netlist", f"dcu_channel={FLAT / 'dcu_channel.v'}"]
     routed = [argument for level in ("dcu_top", "dcu_channel") for argument in
               ("--netlist", f"{level}={signoff / level / 'layout' / 'final.v'}", "--parasitics", f"{level}={signoff / level / 'parasitics'}")]
-    copies_alone = routed + ["--schedule", f"dcu_top={HERE / 'top_schedule_empty.tcl'}"]
+    copies_alone = routed + ["--schedule", f"dcu_top={CASES / 'top_schedule_empty.tcl'}"]
     return [
         ("utilization", "placed partition, before the tree and repair", "fail",
          ODB_PYTHON + [CHECKS / "utilization.py", BASE / "dcu_channel.7_place.odb"]),
@@ -101,10 +101,10 @@ def cases(signoff):
         ("skew", "trial tree, one flop behind 16 buffers", "fail", python + [CHECKS / "skew.py"] + late),
         ("schedule", "trial tree, write clocks scheduled", "pass", python + [CHECKS / "schedule.py"] + scheduled),
         ("schedule", "FF target copied from SS (DR-10)", "fail",
-         python + [CHECKS / "schedule.py"] + scheduled[:3] + ["--schedule", f"dcu_channel={HERE / 'skew_schedule_wrong_ff.tcl'}"]),
+         python + [CHECKS / "schedule.py"] + scheduled[:3] + ["--schedule", f"dcu_channel={CASES / 'skew_schedule_wrong_ff.tcl'}"]),
         ("schedule", "routed top, the partition's rows in each copy", "pass", python + [CHECKS / "schedule.py"] + copies_alone),
         ("schedule", "routed top, 150 fF on one copy's lane 1 read clock", "fail",
-         python + [CHECKS / "schedule.py"] + copies_alone + ["--sdc", HERE / "schedule_late_copy.sdc"]),
+         python + [CHECKS / "schedule.py"] + copies_alone + ["--sdc", CASES / "schedule_late_copy.sdc"]),
         ("port_skew", "trial tree", "pass", python + [CHECKS / "port_skew.py"] + tree),
         ("port_skew", "trial tree, one port register behind 4 buffers", "fail", python + [CHECKS / "port_skew.py"] + late[:3]),
         ("hold_buffers", "trial tree", "pass", ODB_PYTHON + [CHECKS / "hold_buffers.py", TRIAL / "tree.odb"]),
@@ -121,12 +121,12 @@ def cases(signoff):
          python + [CHECKS / "flat_timing.py"] + top_netlists + ["--parasitics", f"dcu_channel={FLAT}", "--estimate"]),
         ("clock_slew", "the project's constraints", "none", python + [CHECKS / "clock_slew.py"] + tree),
         ("clock_slew", "a 30 ps clock-path limit", "fail",
-         python + [CHECKS / "clock_slew.py"] + tree + ["--mode", f"func={HERE / 'clock_slew_limit.sdc'}"]),
+         python + [CHECKS / "clock_slew.py"] + tree + ["--mode", f"func={CASES / 'clock_slew_limit.sdc'}"]),
         ("grid_joins", "the top's power grid", "pass", ODB_PYTHON + [CHECKS / "grid_joins.py", GRID / "top.3_pdn.odb"]),
         ("grid_joins", "one partition strap without its M6 to M7 vias", "fail",
          ODB_PYTHON + [CHECKS / "grid_joins.py", GRID / "gap.odb"]),
         ("xprop", "the RTL", "pass", python + [CHECKS / "xprop.py"]),
-        ("xprop", "sequencer state without reset", "fail", python + [CHECKS / "xprop.py", "--patch", HERE / "xprop_state_reset.patch"]),
+        ("xprop", "sequencer state without reset", "fail", python + [CHECKS / "xprop.py", "--patch", CASES / "xprop_state_reset.patch"]),
         ("scan_shift", "placed partition", "pass", python + [CHECKS / "scan_shift.py", "--db", BASE / "dcu_channel.7_place.odb"]),
         ("scan_shift", "partition before stitching", "fail", python + [CHECKS / "scan_shift.py", "--db", BASE / "dcu_channel.4_scan.odb"]),
         ("scan_shift", "FIFO entry clock gate with its test enable low", "fail",

@@ -2,7 +2,7 @@ set out [file normalize $::env(TRIAL_OUT)]
 set ::env(LEVEL) dcu_top
 set ::env(BUILD) $out
 set ::env(THREADS) 4
-source [file join [file dirname [file dirname [file dirname [file normalize [info script]]]]] flow lib flow.tcl]
+source [file join [file dirname [file dirname [file dirname [file dirname [file normalize [info script]]]]]] flow lib flow.tcl]
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs [macro_lefs $macros]] {

@@ -91,7 +91,7 @@ Open (each in `signoff/pending`):
 | `sim/models/` | simulation models of the SRAM macros and the clock gate |
 | `tb/` | self-checking top-level testbench |
 | `model/` | Python reference model |
-| `tests/` | model tests, FIFO pointer-code test, own-check tests, fault patches |
+| `tests/` | model tests, FIFO pointer-code test and the own checks' tests; their inputs (broken constraints, schedules, patches and the scripts that make broken databases) in `tests/cases/` |
 | `constraints/` | SDC of both levels for the func and shift modes (and the flow's own mode) |
 | `flow/` | Tcl flow library (`flow/lib/`) and the per-level setup, floorplan, power, placement and clock files |
 | `scripts/` | floorplan check and the project's own sign-off scripts |
@@ -117,7 +117,7 @@ decides sign-off: only SIGNOFF PASS is signed off.
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own scripts (`-j6` lets the top build while the partition is signed off and runs the own scripts side by side; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make handoff LEVEL=...` | the hand-off views of a level in `build/handoff/LEVEL` (see `doc/integration.rst`) |
 | `make routed-image LEVEL=...` | the routed picture in `runs/` |
-| `python3 tests/checks/run_checks_tests.py` | each own check on a good and a broken input |
+| `python3 tests/run_checks_tests.py` | each own check on a good and a broken input |
 
 `build/` holds every result and is not committed; `make` rebuilds it from
 the committed files, and a stage is redone only when the content of its

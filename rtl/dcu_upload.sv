@@ -65,15 +65,15 @@ module dcu_upload (
   assign readout_kind = head_data[41:40];
 
   // input register and skid slot
-  // host_up_ready is registered, so one more word can arrive after the head
-  // word stops, and it waits in the skid slot
+  // host_up_ready is registered and falls only once the skid slot is taken,
+  // so a waiting READOUT or ARM and the word behind it are both held
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       host_up_ready <= 1'b0;
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
-      host_up_ready <= !skid_next && !waiting;
+      host_up_ready <= !skid_next;
       skid_valid <= skid_next;
       if (head_free) begin
         head_valid <= skid_valid || arrive;

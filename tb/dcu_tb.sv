@@ -129,6 +129,10 @@ module dcu_tb;
     finish_bench();
   endtask
 
+  // inputs change this long after the edge that launches them, because flops behind the
+  // design's clock gates are clocked a delta cycle late and would take a value driven at the edge
+  localparam real DRIVE_DELAY = 0.1;
+
   // clocks
   realtime core_period = 0.8889;
   realtime ring_period = 10.0;
@@ -314,8 +318,8 @@ module dcu_tb;
       end else begin
         valid = cap_valid_percent[c] >= 100 || $urandom_range(99) < cap_valid_percent[c];
       end
-      cap_valid[c] <= valid;
-      cap_data[c] <= (valid && !random_inputs) ? pattern_word(c) : {$urandom, $urandom};
+      cap_valid[c] <= #(DRIVE_DELAY) valid;
+      cap_data[c] <= #(DRIVE_DELAY) (valid && !random_inputs) ? pattern_word(c) : {$urandom, $urandom};
     end
   end
 
@@ -515,10 +519,10 @@ module dcu_tb;
     end
 
     if (random_inputs) begin
-      host_up_valid <= 1'($urandom);
-      host_up_data <= {$urandom, $urandom};
-      host_dn_ready <= 1'($urandom);
-      seq_trigger <= 1'($urandom);
+      host_up_valid <= #(DRIVE_DELAY) 1'($urandom);
+      host_up_data <= #(DRIVE_DELAY) {$urandom, $urandom};
+      host_dn_ready <= #(DRIVE_DELAY) 1'($urandom);
+      seq_trigger <= #(DRIVE_DELAY) 1'($urandom);
       up_holding = 1'b0;
     end else if (checks_on) begin
       // outputs while the core side is in reset
@@ -559,8 +563,8 @@ module dcu_tb;
         up_word = up_queue.pop_front();
         up_holding = 1'b1;
       end
-      host_up_valid <= up_holding;
-      host_up_data <= up_holding ? up_word : {$urandom, $urandom};
+      host_up_valid <= #(DRIVE_DELAY) up_holding;
+      host_up_data <= #(DRIVE_DELAY) up_holding ? up_word : {$urandom, $urandom};
 
       // download handshake
       if (core_settled() && dn_waiting && (!host_dn_valid || host_dn_data != dn_last_data)) begin
@@ -572,7 +576,7 @@ module dcu_tb;
       release_held();
       dn_waiting = host_dn_valid && !host_dn_ready && core_rst_n;
       dn_last_data = host_dn_data;
-      host_dn_ready <= (cycle < dn_hold_until) ? 1'b0 : (dn_ready_percent >= 100 || $urandom_range(99) < dn_ready_percent);
+      host_dn_ready <= #(DRIVE_DELAY) (cycle < dn_hold_until) ? 1'b0 : (dn_ready_percent >= 100 || $urandom_range(99) < dn_ready_percent);
 
       // sequencer outputs
       if (core_settled()) begin
@@ -596,8 +600,8 @@ module dcu_tb;
 
     // trigger pulse
     if (trigger_at >= 0 && !random_inputs) begin
-      if (cycle == trigger_at - 1) seq_trigger <= 1'b1;
-      if (cycle == trigger_at - 1 + trigger_hold) seq_trigger <= 1'b0;
+      if (cycle == trigger_at - 1) seq_trigger <= #(DRIVE_DELAY) 1'b1;
+      if (cycle == trigger_at - 1 + trigger_hold) seq_trigger <= #(DRIVE_DELAY) 1'b0;
       if (cycle == trigger_at) begin
         trigger_edge = cycle;
         if (trigger_mode != TRIGGER_IGNORED) capture_run_started();
@@ -613,7 +617,7 @@ module dcu_tb;
       end
       if (cycle >= trigger_at + 3 && cycle >= trigger_at - 1 + trigger_hold) trigger_at = -1;
     end else if (!random_inputs && checks_on) begin
-      seq_trigger <= trigger_level;
+      seq_trigger <= #(DRIVE_DELAY) trigger_level;
     end
     -> core_tick;
   end
@@ -645,8 +649,8 @@ module dcu_tb;
     quiet = (!ring_rst_n && ring_low_edges >= 2) || (ring_rst_n && ring_high_edges <= 2);
     settled = ring_rst_n && ring_high_edges > 2;
     if (random_inputs) begin
-      ring_in_valid <= 1'($urandom);
-      ring_in_data <= 16'($urandom);
+      ring_in_valid <= #(DRIVE_DELAY) 1'($urandom);
+      ring_in_data <= #(DRIVE_DELAY) 16'($urandom);
     end else if (checks_on) begin
       if (quiet && ring_out_valid) fail("ring_out_valid high in ring reset");
       if (!settled) begin

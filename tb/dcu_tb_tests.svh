@@ -574,6 +574,9 @@
 
   // readout order, formats and waits: a stalled download ahead of ARM
   task automatic test_readout();
+    longint deadline;
+    longint moved_before;
+
     stage = "readout setup";
     power_on();
     store_all_random();
@@ -618,6 +621,35 @@
     end
     if (got[0][KIND_COUNTERS][0] != 0 || got[0][KIND_COUNTERS][1] != 0 || got[0][KIND_COUNTERS][2] != 0 || got[0][KIND_COUNTERS][3] != 64'h0A) begin
       fail($sformatf("channel 0 counters %h %h %h %h after ARM", got[0][KIND_COUNTERS][0], got[0][KIND_COUNTERS][1], got[0][KIND_COUNTERS][2], got[0][KIND_COUNTERS][3]));
+    end
+
+    stage = "READOUT presented behind a waiting one";
+    wait_upload_idle();
+    up_gap_percent = 0;
+    dn_hold_until = cycle + 200;
+    readout_send(2, KIND_HISTOGRAM);
+    readout_send(2, KIND_COUNTERS);
+    deadline = cycle + 40;
+    while (held_commands == 0 && cycle < deadline) @(core_tick);
+    if (held_commands != 1) abandon("the channel 2 counters READOUT was not held behind the histogram readout");
+    wait_cycles(8);
+    moved_before = up_moved;
+    readout_send(3, KIND_COUNTERS);
+    deadline = cycle + 5;
+    while (up_moved == moved_before && cycle < deadline) @(core_tick);
+    if (up_moved == moved_before) begin
+      fail("READOUT presented behind one held READOUT did not move; up to two READOUT or ARM commands must be accepted and held while they wait");
+    end
+    readout_take(2, KIND_HISTOGRAM);
+    readout_take(2, KIND_COUNTERS);
+    readout_take(3, KIND_COUNTERS);
+    for (int w = 0; w < 128; w++) begin
+      if (got[2][KIND_HISTOGRAM][w] != 64'h0) fail($sformatf("channel 2 histogram word %0d is %h after ARM", w, got[2][KIND_HISTOGRAM][w]));
+    end
+    for (int c = 2; c < 4; c++) begin
+      if (got[c][KIND_COUNTERS][0] != 0 || got[c][KIND_COUNTERS][1] != 0 || got[c][KIND_COUNTERS][2] != 0 || got[c][KIND_COUNTERS][3] != 64'h0A) begin
+        fail($sformatf("channel %0d counters %h %h %h %h after ARM", c, got[c][KIND_COUNTERS][0], got[c][KIND_COUNTERS][1], got[c][KIND_COUNTERS][2], got[c][KIND_COUNTERS][3]));
+      end
     end
 
     stage = "readout under heavy stalls";
@@ -802,11 +834,13 @@
     end
 
     stage = "ring in core reset";
+    #(DRIVE_DELAY);
     core_rst_n = 1'b0;
     model_core_reset();
-    #(60.0);
+    #(60.0 - DRIVE_DELAY);
     for (int hop = 0; hop <= 4; hop++) ring_expect_error(RING_READ, hop, 6'h0, "core side in reset");
     ring_expect_error(RING_WRITE, 2, CHANNEL_SAMPLE_COUNT, "core side in reset");
+    #(DRIVE_DELAY);
     core_rst_n = 1'b1;
     expect_ready_after_reset();
     ring_expect(0, TOP_ID_REGISTER, TOP_ID, "top ID after the core reset");
@@ -1059,6 +1093,7 @@
     for (int e = 0; e < 512; e++) store_model[2][e] = make_entry(8'($urandom), 4'($urandom_range(2)), 4'($urandom_range(2)));
     store_upload(2, 0, 64);
     while (store_words_left == 0 || store_words_left > 88) @(core_tick);
+    #(DRIVE_DELAY);
     fell = $realtime;
     core_rst_n = 1'b0;
     model_core_reset();

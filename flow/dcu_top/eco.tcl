@@ -1,6 +1,8 @@
 # post-route repair rounds on the sign-off parasitics, one per corner
 set eco_corners {ss ff}
-set eco_rounds 2
+# The clock is measured again in the second round, once the first round's
+# delay cells are routed, so hold repair may need a third.
+set eco_rounds 3
 set hold_margin_ps 0
 
 # Hold at FF lost up to 19 ps from global routing to extraction on the first

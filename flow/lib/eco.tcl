@@ -86,6 +86,12 @@ proc report_worst_paths {file} {
   }
 }
 
+# A cell that only changes its threshold flavour keeps its footprint and
+# pins, so its wires stay.
+proc flavor_swap {before after} {
+  return [expr {$before ne $after && [regsub {_(R|L|SL)$} $before {}] eq [regsub {_(R|L|SL)$} $after {}]}]
+}
+
 proc cell_snapshot {} {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -128,26 +134,43 @@ proc rename_clashing_nets {} {
   return $renamed
 }
 
-load_routing_stage 11_route.odb $eco_corners
+# Each routed round runs in a session of its own and starts the next one
+# itself, since a second detailed route in one session crashed the router in
+# pin access (signal 11). A later round reads the database and the SPEF that
+# the round before it wrote.
+set eco_script [info script]
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set input_odb [expr {$round == 1 ? "11_route.odb" : "12_eco.round[expr {$round - 1}].odb"}]
+load_routing_stage $input_odb $eco_corners
 set_routing
 dont_use_flow_cells
 set block [ord::get_db_block]
-puts [format "eco: hold target %.1f ps, setup margin %.1f ps, at most %d rounds on %s" \
-  $hold_target_ps $setup_margin $eco_rounds [join $eco_corners " and "]]
+puts [format "eco: round %d of at most %d, hold target %.1f ps, setup margin %.1f ps, on %s" \
+  $round $eco_rounds $hold_target_ps $setup_margin [join $eco_corners " and "]]
 
 # parasitics before repair
-set changed [rename_clashing_nets]
-if {$changed > 0} {
-  write_db $build/12_eco.extract.odb
-  read_extraction $build/12_eco.extract.odb
-  file delete $build/12_eco.extract.odb
+if {$round > 1} {
+  set changed 1
+  foreach corner $eco_corners {
+    read_spef -corner $corner $build/12_eco.spef
+  }
+  report_parasitic_annotation
 } else {
-  read_extraction $build/11_route.odb
+  set changed [rename_clashing_nets]
+  if {$changed > 0} {
+    write_db $build/12_eco.extract.odb
+    read_extraction $build/12_eco.extract.odb
+    file delete $build/12_eco.extract.odb
+  } else {
+    read_extraction $build/11_route.odb
+  }
 }
 set figures [eco_figures]
-puts "stage 12_eco before: [eco_summary $figures]"
-report_corners 12_eco.before
-report_worst_paths $build/12_eco.before.paths.txt
+puts "stage 12_eco round $round before: [eco_summary $figures]"
+if {$round == 1} {
+  report_corners 12_eco.before
+  report_worst_paths $build/12_eco.before.paths.txt
+}
 
 # A delay cell takes about 25 ps at SS, and the nets it splits read no wire
 # until they are extracted again, so it goes only where setup has twice that
@@ -156,18 +179,22 @@ set hold_delay_cell BUFx2_ASAP7_75t_R
 set hold_delay_setup_ps 50
 
 # A level's own clock settings, if it has them, are set again on the
-# extracted wires ahead of the first repair.
+# extracted wires ahead of the first repair. Its delay cells split nets that
+# are timed without wires until they are routed, so the clock is measured
+# again in the next round when the step changed anything.
 set clock_script $flow_root/$::env(LEVEL)/eco_clock.tcl
-set clock_pending [file exists $clock_script]
+set clock_pending [expr {[file exists $clock_script]
+  && ($round == 1 || ([info exists ::env(ECO_CLOCK_AGAIN)] && $::env(ECO_CLOCK_AGAIN)))}]
+set clock_changes 0
 
-for {set round 1} {$round <= $eco_rounds && ($clock_pending || ![eco_met $figures])} {incr round} {
+if {$clock_pending || ![eco_met $figures]} {
   set start [clock seconds]
   set cells [cell_snapshot]
   set terminals [net_terminals]
   global_route -start_incremental
   if {$clock_pending} {
+    set clock_splits [expr {$round == 1}]
     source $clock_script
-    set clock_pending 0
   }
 
   # repair on the extracted parasitics
@@ -206,6 +233,7 @@ for {set round 1} {$round <= $eco_rounds && ($clock_pending || ![eco_met $figure
   # what the repair changed
   set added 0
   set resized 0
+  set swapped 0
   set reroute {}
   dict for {name terms} [net_terminals] {
     if {![dict exists $terminals $name] || [dict get $terminals $name] ne $terms} {
@@ -216,6 +244,8 @@ for {set round 1} {$round <= $eco_rounds && ($clock_pending || ![eco_met $figure
     set name [$inst getName]
     if {![dict exists $cells $name]} {
       incr added
+    } elseif {[flavor_swap [lindex [dict get $cells $name] 0] [[$inst getMaster] getName]]} {
+      incr swapped
     } elseif {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
       incr resized
     }
@@ -223,97 +253,110 @@ for {set round 1} {$round <= $eco_rounds && ($clock_pending || ![eco_met $figure
   set removed [expr {[dict size $cells] + $added - [llength [$block getInsts]]}]
   if {$added + $resized + $removed + [dict size $reroute] == 0} {
     global_route -end_incremental
-    puts "stage 12_eco round $round: the repair changed nothing"
-    break
-  }
-
-  # only new and resized cells move
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
-        && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    if {$swapped > 0} {
+      incr changed
+      set figures [eco_figures]
     }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  global_connect
+    puts "stage 12_eco round $round: [eco_summary $figures]; $swapped cells changed flavour in place, nothing routed again"
+  } else {
 
-  # nets whose pins changed or moved lose their wires
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] \
-        [$inst getLocation] [$inst getOrient]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set reroute [$net getName] 1
+    # only new and resized cells move
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+          && ([lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]
+              || [flavor_swap [lindex [dict get $cells $name] 0] [[$inst getMaster] getName]])} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
       }
     }
-  }
-  foreach name [dict keys $reroute] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
     }
-  }
-  global_route -end_incremental -congestion_report_file $build/12_eco.round$round.congestion.rpt
+    check_placement -verbose
+    global_connect
 
-  # DRT-1231 can name pins on nets that the ECO left alone. Their wires go
-  # too, and the router runs again.
-  set drc_report $build/12_eco.round$round.drc.rpt
-  for {set attempt 1} {1} {incr attempt} {
-    set route_log $build/12_eco.round$round.route.log
-    set failed [catch {tee -file $route_log [list detailed_route -output_drc $drc_report \
-      -drc_report_iter_step 5 -verbose 1]} message]
-    if {!$failed} {
-      break
-    }
-    set file [open $route_log]
-    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} [read $file]]
-    close $file
-    if {$message ne "DRT-1231" || $attempt == 3 || [llength $pins] == 0} {
-      error $message
-    }
-    foreach {line pin} $pins {
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$split + 1}] end]]}]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        utl::error FLW 61 "DRT-1231 names pin $pin, which the database does not hold"
+    # nets whose pins changed or moved lose their wires
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $cells $name] && [lrange [dict get $cells $name] 1 2] eq [list [$inst getLocation] [$inst getOrient]]
+          && ([lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]
+              || [flavor_swap [lindex [dict get $cells $name] 0] [[$inst getMaster] getName]])} {
+        continue
       }
-      set net [$iterm getNet]
-      puts "eco: $pin has no access point, so [$net getName] is routed again"
-      if {[$net getWire] ne "NULL"} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set reroute [$net getName] 1
+        }
+      }
+    }
+    foreach name [dict keys $reroute] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-  }
-  set markers [report_route_violations $drc_report]
-  if {$markers > 0} {
-    utl::error FLW 62 "$markers route markers after the ECO's detailed routing"
-  }
-  set antenna_nets [check_antennas -report_file $build/12_eco.round$round.antenna.rpt]
-  if {$antenna_nets > 0} {
-    utl::error FLW 63 "$antenna_nets nets break the antenna rules after the ECO's detailed routing"
-  }
-  incr changed
+    global_route -end_incremental -congestion_report_file $build/12_eco.round$round.congestion.rpt
 
-  # parasitics of the new wiring
-  write_db $build/12_eco.extract.odb
-  read_extraction $build/12_eco.extract.odb
-  file delete $build/12_eco.extract.odb
-  set figures [eco_figures]
-  puts [format "stage 12_eco round %d: %s; %d cells added, %d resized, %d removed, %d nets routed again, %d markers, %d s" \
-    $round [eco_summary $figures] $added $resized $removed [dict size $reroute] $markers \
-    [expr {[clock seconds] - $start}]]
+    # DRT-1231 can name pins on nets that the ECO left alone. Their wires go
+    # too, and the router runs again.
+    set drc_report $build/12_eco.round$round.drc.rpt
+    for {set attempt 1} {1} {incr attempt} {
+      set route_log $build/12_eco.round$round.route.log
+      set failed [catch {tee -file $route_log [list detailed_route -output_drc $drc_report \
+        -drc_report_iter_step 5 -verbose 1]} message]
+      if {!$failed} {
+        break
+      }
+      set file [open $route_log]
+      set pins [regexp -all -inline -line {Pin (\S+) does not have access point} [read $file]]
+      close $file
+      if {$message ne "DRT-1231" || $attempt == 3 || [llength $pins] == 0} {
+        error $message
+      }
+      foreach {line pin} $pins {
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$split + 1}] end]]}]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+          utl::error FLW 61 "DRT-1231 names pin $pin, which the database does not hold"
+        }
+        set net [$iterm getNet]
+        puts "eco: $pin has no access point, so [$net getName] is routed again"
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    set markers [report_route_violations $drc_report]
+    if {$markers > 0} {
+      utl::error FLW 62 "$markers route markers after the ECO's detailed routing"
+    }
+    set antenna_nets [check_antennas -report_file $build/12_eco.round$round.antenna.rpt]
+    if {$antenna_nets > 0} {
+      utl::error FLW 63 "$antenna_nets nets break the antenna rules after the ECO's detailed routing"
+    }
+    incr changed
+
+    # parasitics of the new wiring
+    write_db $build/12_eco.round$round.odb
+    read_extraction $build/12_eco.round$round.odb
+    set figures [eco_figures]
+    puts [format "stage 12_eco round %d: %s; %d cells added, %d resized, %d changed flavour, %d removed, %d nets routed again, %d markers, %d s" \
+      $round [eco_summary $figures] $added $resized $swapped $removed [dict size $reroute] $markers \
+      [expr {[clock seconds] - $start}]]
+
+    # the next round
+    if {$round < $eco_rounds && (($round == 1 && $clock_changes > 0) || ![eco_met $figures])} {
+      set ::env(ECO_ROUND) [expr {$round + 1}]
+      set ::env(ECO_CLOCK_AGAIN) [expr {$round == 1 && $clock_changes > 0}]
+      exec openroad -no_init -no_splash -exit $eco_script >@ stdout 2>@ stderr
+      exit
+    }
+  }
 }
 
 if {![eco_met $figures]} {

@@ -165,3 +165,43 @@ crashed the router in pin access:
 The trial is not committed. Measuring the clock after the ECO's routing
 needs that pass in a session of its own (a second stage on the ECO's
 database), and the step must leave a pin alone when it is within tolerance.
+
+Flavour steps and a session a round
+-----------------------------------
+
+The error of that trial and of the release run has one cause. When the clock
+step adds or takes out a delay cell, the net between the spine and the cell
+changes its pins, its extracted parasitics are dropped, and the step times it
+without a wire. Adding a cell therefore read about 20 ps early and taking one
+out read 20 ps early as well (381.7 ps as timed, 402.2 ps once routed).
+
+The ECO stage now changes the threshold flavour of the delay cells already
+in the tree before it adds or takes out any. A flavour change keeps the
+footprint and the pins, so every extracted wire stays valid and the step
+reads the same arrivals that routing will give. On a delay cell of the
+register branch one step read +5.6 ps (L to R) and -3.0 ps (L to SL) at SS.
+The step goes along the register branch's balance cells and, for a store
+pin, along every cell between the spine and the pin that drives nothing else.
+It adds or takes out cells only in the first round, and a round that did so
+starts a second, which measures the clock again on the routed wires with
+flavour steps only. Flavour changes are not routed again. Every routed round
+runs in a session of its own, so no session runs detailed routing twice.
+
+Trials on copies of the release top, at 4 and 6 threads, outside make:
+
+=================================  ==========  ==========  =============  =============
+Database                           core_clk    ring_clk    store, SS      store, FF
+=================================  ==========  ==========  =============  =============
+release, after its ECO (routed)    +19.1       not read    -38 to -22     -26 to -16
+second round, flavour steps only   +3.5        +3.6        +1.7 to +5.3   -7.1 to -3.0
+whole stage from the routing       -4.2        +2.3        -7.8 to +4.0   -2.1 to +8.1
+=================================  ==========  ==========  =============  =============
+
+Registers are given against their target and store pins against theirs, in
+ps, late positive.
+
+The second row started from the first round's routed database of an earlier
+trial and took 9 flavour steps with no routing; hold stayed at +6.2 ps at FF.
+The third row is the whole stage from the release top's routed database: its
+first round put every register mean and store pin within 8.1 ps of its
+target with 9 flavour steps and added no cell.

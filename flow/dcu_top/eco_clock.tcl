@@ -134,12 +134,16 @@ foreach port $spine_ports {
   puts [format "eco clock %s: partition pins %.1f ps, registers %.1f ps, target %.1f ps, after flavour steps" $port \
     [mean_arrival $partition_pins] [mean_arrival $registers] [expr {[mean_arrival $partition_pins] + $target_offset}]]
 
-  # cells added or taken out where the flavours cannot reach, in the first
-  # round only, since their split nets are timed without wires
+  # Cells are added or taken out only where the flavours leave the registers
+  # beyond the tolerance, and in the first round only, since the nets that
+  # they split are timed without wires. A trial and its undo would leave a
+  # net unannotated too.
   set head [branch_head [sta::sta_to_db_pin [lindex $registers 0]] $port]
   set direction 0
   set previous ""
-  for {set step 1} {$clock_splits && $step <= 6} {incr step} {
+  set difference [expr {[mean_arrival $partition_pins] + $target_offset - [mean_arrival $registers]}]
+  set steps [expr {$clock_splits && abs($difference) > $balance_tolerance_ps ? 6 : 0}]
+  for {set step 1} {$step <= $steps} {incr step} {
     set difference [expr {[mean_arrival $partition_pins] + $target_offset - [mean_arrival $registers]}]
     puts [format "eco clock %s: partition pins %.1f ps, registers %.1f ps, target %.1f ps" $port \
       [mean_arrival $partition_pins] [mean_arrival $registers] [expr {[mean_arrival $partition_pins] + $target_offset}]]
@@ -202,7 +206,7 @@ foreach row $skew_schedule {
     }
 
     set head [branch_head $iterm $clock]
-    set steps [expr {!$clock_splits || [miss $pin $target_ss $target_ff] <= $schedule_tolerance_ps / 2.0 ? 0 : 6}]
+    set steps [expr {$clock_splits && [miss $pin $target_ss $target_ff] > $schedule_tolerance_ps ? 6 : 0}]
     for {set step 1} {$step <= $steps} {incr step} {
       set before [miss $pin $target_ss $target_ff]
       set late [expr {[sink_arrival $pin ss] - $target_ss + [sink_arrival $pin ff] - $target_ff > 0}]

@@ -194,7 +194,7 @@ Database                           core_clk    ring_clk    store, SS      store,
 =================================  ==========  ==========  =============  =============
 release, after its ECO (routed)    +19.1       not read    -38 to -22     -26 to -16
 second round, flavour steps only   +3.5        +3.6        +1.7 to +5.3   -7.1 to -3.0
-whole stage from the routing       -4.2        +2.3        -7.8 to +4.0   -2.1 to +8.1
+whole stage from the routing       -4.2        +2.3        -6.2 to +6.3   -0.7 to +8.1
 =================================  ==========  ==========  =============  =============
 
 Registers are given against their target and store pins against theirs, in

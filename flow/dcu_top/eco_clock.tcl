@@ -103,10 +103,59 @@ proc chain_step {chain direction} {
   return ""
 }
 
+# Flavour steps along a store pin's chain while they bring it closer to its
+# target at both corners; each is judged by the change in the pin's arrival.
+proc flavour_pass {chain pin error_ss error_ff} {
+  global schedule_tolerance_ps clock_swaps
+  for {set step 1} {$step <= 2 * [llength $chain]} {incr step} {
+    set before [expr {max(abs($error_ss), abs($error_ff))}]
+    if {$before <= $schedule_tolerance_ps / 2.0} {
+      break
+    }
+    set direction [expr {$error_ss + $error_ff > 0 ? -1 : 1}]
+    set arrival_ss [sink_arrival $pin ss]
+    set arrival_ff [sink_arrival $pin ff]
+    set stepped [chain_step $chain $direction]
+    if {$stepped eq ""} {
+      break
+    }
+    set after_ss [expr {$error_ss + [sink_arrival $pin ss] - $arrival_ss}]
+    set after_ff [expr {$error_ff + [sink_arrival $pin ff] - $arrival_ff}]
+    if {max(abs($after_ss), abs($after_ff)) >= $before} {
+      flavor_step $stepped [expr {-$direction}]
+      break
+    }
+    set error_ss $after_ss
+    set error_ff $after_ff
+    incr clock_swaps
+  }
+  return [list $error_ss $error_ff]
+}
+
+# the delay of a clock cell, input to output, at a corner
+proc delay_of {inst corner} {
+  return [expr {[sink_arrival [sta_pin [$inst findITerm Y]] $corner] - [sink_arrival [sta_pin [$inst findITerm A]] $corner]}]
+}
+
 set clock_changes 0
 set clock_swaps 0
 set block [ord::get_db_block]
+
+# the delay at SS and FF of a delay cell in the tree, for moves judged ahead
+set delay_cell_delay {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $schedule_delay && [regexp {^schedule|_balance_} [$inst getName]]} {
+    set delay_cell_delay [list [delay_of $inst ss] [delay_of $inst ff]]
+    break
+  }
+}
+if {[llength $delay_cell_delay] == 0} {
+  utl::error FLW 83 "no $schedule_delay in the clock tree to measure"
+}
+puts [format "eco clock: a delay cell takes %.1f / %.1f ps at SS / FF" {*}$delay_cell_delay]
+
 set partitions [find_macros [lindex $blocks 0]]
+set reference_correction {}
 foreach port $spine_ports {
   set partition_pins [lmap partition $partitions {sta_pin [$partition findITerm $port]}]
   set registers [register_clock_pins $port]
@@ -135,45 +184,45 @@ foreach port $spine_ports {
     [mean_arrival $partition_pins] [mean_arrival $registers] [expr {[mean_arrival $partition_pins] + $target_offset}]]
 
   # Cells are added or taken out only where the flavours leave the registers
-  # beyond the tolerance, and in the first round only, since the nets that
-  # they split are timed without wires. A trial and its undo would leave a
-  # net unannotated too.
+  # beyond the tolerance, and in the first round only. A net whose pins
+  # change loses its extracted wire, so each move is judged by the delay of
+  # the cell that it adds or takes out, not by timing again, and the second
+  # round measures the result on the routed wires.
   set head [branch_head [sta::sta_to_db_pin [lindex $registers 0]] $port]
-  set direction 0
-  set previous ""
   set difference [expr {[mean_arrival $partition_pins] + $target_offset - [mean_arrival $registers]}]
+  set moved_ss 0.0
+  set moved_ff 0.0
+  set before_ss [mean_arrival $registers ss]
+  set before_ff [mean_arrival $registers ff]
   set steps [expr {$clock_splits && abs($difference) > $balance_tolerance_ps ? 6 : 0}]
-  for {set step 1} {$step <= $steps} {incr step} {
-    set difference [expr {[mean_arrival $partition_pins] + $target_offset - [mean_arrival $registers]}]
-    puts [format "eco clock %s: partition pins %.1f ps, registers %.1f ps, target %.1f ps" $port \
-      [mean_arrival $partition_pins] [mean_arrival $registers] [expr {[mean_arrival $partition_pins] + $target_offset}]]
-
-    # a move past the target that left the registers farther off is undone
-    if {$difference * $direction < 0 && abs($difference) > abs($previous)} {
-      if {$direction > 0} {
-        set head [remove_delay $head]
-      } else {
-        set head [delay_ahead $head [eco_name ${port}_balance_eco] $balance_delay]
+  for {set step 1} {$step <= $steps && abs($difference - $moved_ss) > $balance_tolerance_ps / 2.0} {incr step} {
+    if {$difference - $moved_ss > 0} {
+      if {abs($difference - $moved_ss - [lindex $delay_cell_delay 0]) >= abs($difference - $moved_ss)} {
+        break
       }
-      incr clock_changes
-      puts [format "eco clock %s: the last move undone, registers %.1f ps" $port [mean_arrival $registers]]
-      break
-    }
-    if {abs($difference) <= $balance_tolerance_ps / 2.0 || $difference * $direction < 0} {
-      break
-    }
-    set previous $difference
-    set direction [expr {$difference > 0 ? 1 : -1}]
-    if {$direction > 0} {
       set head [delay_ahead $head [eco_name ${port}_balance_eco] $balance_delay]
+      set moved_ss [expr {$moved_ss + [delay_of $head ss]}]
+      set moved_ff [expr {$moved_ff + [delay_of $head ff]}]
     } elseif {[string match ${port}_balance* [$head getName]]} {
+      set delay_ss [delay_of $head ss]
+      if {abs($difference - $moved_ss + $delay_ss) >= abs($difference - $moved_ss)} {
+        break
+      }
+      set moved_ff [expr {$moved_ff - [delay_of $head ff]}]
       set head [remove_delay $head]
+      set moved_ss [expr {$moved_ss - $delay_ss}]
     } else {
       utl::warn FLW 81 "$port registers arrive late, with no delay cell ahead of their tree to take out"
       break
     }
     incr clock_changes
+    puts [format "eco clock %s: registers %+.1f ps from their target once routed, by the delay cells" $port \
+      [expr {$moved_ss - $difference}]]
   }
+
+  # the store pins' targets count from the registers' mean as it will be routed
+  dict set reference_correction $port ss [expr {$before_ss + $moved_ss - [mean_arrival $registers ss]}]
+  dict set reference_correction $port ff [expr {$before_ff + $moved_ff - [mean_arrival $registers ff]}]
 }
 
 # store pins to their schedule, from the registers' new mean
@@ -181,51 +230,52 @@ foreach row $skew_schedule {
   lassign $row pattern ss_offset ff_offset reason
   foreach iterm [row_iterms $pattern] {
     set clock [ungated_root [$iterm getNet]]
-    set target_ss [expr {[reference_arrival $clock ss] + $ss_offset}]
-    set target_ff [expr {[reference_arrival $clock ff] + $ff_offset}]
+    set target_ss [expr {[reference_arrival $clock ss] + [dict get $reference_correction $clock ss] + $ss_offset}]
+    set target_ff [expr {[reference_arrival $clock ff] + [dict get $reference_correction $clock ff] + $ff_offset}]
     set pin [sta_pin $iterm]
 
     # flavour steps first
-    set chain [delay_chain $iterm $clock]
-    for {set step 1} {$step <= 2 * [llength $chain]} {incr step} {
-      set before [miss $pin $target_ss $target_ff]
-      if {$before <= $schedule_tolerance_ps / 2.0} {
+    set error_ss [expr {[sink_arrival $pin ss] - $target_ss}]
+    set error_ff [expr {[sink_arrival $pin ff] - $target_ff}]
+    lassign [flavour_pass [delay_chain $iterm $clock] $pin $error_ss $error_ff] error_ss error_ff
+
+    # A cell is added or taken out where the flavours leave the pin beyond
+    # the tolerance, if that brings the two corners' errors closer in sum,
+    # since the SS and FF offsets differ and the flavour steps that follow
+    # move SS about three times as far as FF. Moves go one way only.
+    set head [branch_head $iterm $clock]
+    set steps [expr {$clock_splits && max(abs($error_ss), abs($error_ff)) > $schedule_tolerance_ps ? 6 : 0}]
+    set late [expr {$error_ss + $error_ff > 0}]
+    for {set step 1} {$step <= $steps && ($error_ss + $error_ff > 0) == $late} {incr step} {
+      if {$late} {
+        if {![string match schedule* [$head getName]]} {
+          break
+        }
+        lassign [list [delay_of $head ss] [delay_of $head ff]] delay_ss delay_ff
+      } else {
+        lassign [lmap delay $delay_cell_delay {expr {-$delay}}] delay_ss delay_ff
+      }
+      if {abs($error_ss - $delay_ss) + abs($error_ff - $delay_ff) >= abs($error_ss) + abs($error_ff)
+          || max(abs($error_ss - $delay_ss), abs($error_ff - $delay_ff)) >= 1.5 * $schedule_tolerance_ps} {
         break
       }
-      set late [expr {[sink_arrival $pin ss] - $target_ss + [sink_arrival $pin ff] - $target_ff > 0}]
-      set direction [expr {$late ? -1 : 1}]
-      set stepped [chain_step $chain $direction]
-      if {$stepped eq ""} {
-        break
+      if {$delay_ss > 0} {
+        set head [remove_delay $head]
+      } else {
+        set head [delay_ahead $head [eco_name schedule_eco] $schedule_delay]
+        lassign [list [expr {-[delay_of $head ss]}] [expr {-[delay_of $head ff]}]] delay_ss delay_ff
       }
-      if {[miss $pin $target_ss $target_ff] >= $before} {
-        flavor_step $stepped [expr {-$direction}]
-        break
-      }
-      incr clock_swaps
+      set error_ss [expr {$error_ss - $delay_ss}]
+      set error_ff [expr {$error_ff - $delay_ff}]
+      incr clock_changes
     }
 
-    set head [branch_head $iterm $clock]
-    set steps [expr {$clock_splits && [miss $pin $target_ss $target_ff] > $schedule_tolerance_ps ? 6 : 0}]
-    for {set step 1} {$step <= $steps} {incr step} {
-      set before [miss $pin $target_ss $target_ff]
-      set late [expr {[sink_arrival $pin ss] - $target_ss + [sink_arrival $pin ff] - $target_ff > 0}]
-      if {$late && [string match schedule* [$head getName]]} {
-        set head [remove_delay $head]
-        if {[miss $pin $target_ss $target_ff] >= $before} {
-          set head [delay_ahead $head [eco_name schedule_eco] $schedule_delay]
-          break
-        }
-      } elseif {!$late} {
-        set head [delay_ahead $head [eco_name schedule_eco] $schedule_delay]
-        if {[miss $pin $target_ss $target_ff] >= $before} {
-          set head [remove_delay $head]
-          break
-        }
-      } else {
-        break
-      }
-      incr clock_changes
+    # flavour steps again after cells were added or taken out, judged by
+    # the change that each makes
+    if {$step > 1} {
+      lassign [flavour_pass [delay_chain $iterm $clock] $pin $error_ss $error_ff] error_ss error_ff
+      puts [format "eco clock %s: %+.1f / %+.1f ps from the target at SS / FF once routed, by the delay cells" \
+        [iterm_name $iterm] $error_ss $error_ff]
     }
     puts [format "eco clock %s: %.1f / %.1f ps at SS / FF against %.1f / %.1f ps" [iterm_name $iterm] \
       [sink_arrival $pin ss] [sink_arrival $pin ff] $target_ss $target_ff]

@@ -142,17 +142,19 @@ set clock_swaps 0
 set block [ord::get_db_block]
 
 # the delay at SS and FF of a delay cell in the tree, for moves judged ahead
-set delay_cell_delay {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $schedule_delay && [regexp {^schedule|_balance_} [$inst getName]]} {
-    set delay_cell_delay [list [delay_of $inst ss] [delay_of $inst ff]]
-    break
+if {$clock_splits} {
+  set delay_cell_delay {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $schedule_delay && [regexp {^schedule|_balance_} [$inst getName]]} {
+      set delay_cell_delay [list [delay_of $inst ss] [delay_of $inst ff]]
+      break
+    }
   }
+  if {[llength $delay_cell_delay] == 0} {
+    utl::error FLW 83 "no $schedule_delay in the clock tree to measure"
+  }
+  puts [format "eco clock: a delay cell takes %.1f / %.1f ps at SS / FF" {*}$delay_cell_delay]
 }
-if {[llength $delay_cell_delay] == 0} {
-  utl::error FLW 83 "no $schedule_delay in the clock tree to measure"
-}
-puts [format "eco clock: a delay cell takes %.1f / %.1f ps at SS / FF" {*}$delay_cell_delay]
 
 set partitions [find_macros [lindex $blocks 0]]
 set reference_correction {}

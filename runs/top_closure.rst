@@ -205,3 +205,15 @@ trial and took 9 flavour steps with no routing; hold stayed at +6.2 ps at FF.
 The third row is the whole stage from the release top's routed database: its
 first round put every register mean and store pin within 8.1 ps of its
 target with 9 flavour steps and added no cell.
+
+A further trial showed that a cell added and taken out again also leaves
+its net without a wire: u_ram0 read 300.2 / 183.1 ps in the session and
+307.6 / 189.8 ps once routed, 15.0 ps late at FF. The step now judges every
+move that adds or takes out a cell by that cell's own delay at SS and FF
+(18.1 / 9.8 ps for a BUFx2 delay cell), moves a store pin one way only, and
+takes a move when it brings the two corners' errors closer in sum, since the
+flavour steps that follow move SS about three times as far as FF. On the
+release top's routed database, u_ram0 stood at +5.2 / +13.0 ps after the
+flavour steps; taking one delay cell out and three flavour steps plan it at
+-3.9 / +5.3 ps once routed. The second round measures the result on the
+routed wires.

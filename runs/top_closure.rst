@@ -214,6 +214,6 @@ move that adds or takes out a cell by that cell's own delay at SS and FF
 takes a move when it brings the two corners' errors closer in sum, since the
 flavour steps that follow move SS about three times as far as FF. On the
 release top's routed database, u_ram0 stood at +5.2 / +13.0 ps after the
-flavour steps; taking one delay cell out and three flavour steps plan it at
+flavour steps; taking one delay cell out and stepping flavours again plan it at
 -3.9 / +5.3 ps once routed. The second round measures the result on the
 routed wires.

@@ -102,9 +102,12 @@ images:
 	  openroad -no_init -no_splash -exit flow/lib/image.tcl > $(B)/logs/image.log 2>&1
 	$${PYTHON_EXE:-$(PYTHON)} flow/layout_image.py $(B)/7_place.shapes runs/$(LEVEL)_place.png
 
-# routed picture, metal layers of the level's own routing
+# routed picture, metal layers of the level's own routing; the README's is
+# make routed-image LEVEL=dcu_top IMAGE_WIDTH=480 ROUTED_IMAGE=runs/dcu_top_routed_small.png
+IMAGE_WIDTH ?= 1200
+ROUTED_IMAGE ?= runs/$(LEVEL)_routed.png
 routed-image: $(B)/final.gds
-	$${PYTHON_EXE:-$(PYTHON)} flow/gds_image.py $(B)/final.gds runs/$(LEVEL)_routed.png \
+	$${PYTHON_EXE:-$(PYTHON)} flow/gds_image.py $(B)/final.gds $(ROUTED_IMAGE) --width $(IMAGE_WIDTH) \
 	  --layers $(if $(filter dcu_top,$(LEVEL)),M1$(comma)M2$(comma)M3$(comma)M4$(comma)M5$(comma)M6$(comma)M7,M1$(comma)M2$(comma)M3$(comma)M4$(comma)M5$(comma)M6)
 
 # $(1) folder, $(2) step, $(3) command, $(4) "keep going" to let later steps

@@ -1,6 +1,9 @@
 Release run
 ===========
 
+This is the first release run; the run of release 1.0 that followed it is
+recorded in ``release_1_0.rst``.
+
 Runs ``channel-release`` and ``top-release`` are one ``make signoff -j6
 SIGNOFF_ARGS=--record`` in a clone of the repository whose ``build`` started
 empty. The partition's stages through detailed routing ran first, at commit

@@ -22,3 +22,6 @@ top-trial,dcu_top,final,28.2,0.0,7.3,0,0,50.2,1373.6,89994.4,19251,"from synthes
 top-grid,dcu_top,11_route,25.7,0.0,5.7,0,0,50.2,1373.6,89994.4,19251,"as top-trial with the new upper grid: global route identical (setup +20.5 ps, FF hold +19.7 ps), 0 markers, flow extraction before the ECO; ECO round 1 with the clock step: setup +37.7 ps, FF hold +0.1 ps at 26 endpoints under 4 ps, 34 cells added, 0 markers; stopped in round 2 to free the cores for channel-release and top-release"
 channel-release,dcu_channel,final,19.9,0.0,6.3,0,0,55.7,3357.0,9306.6,24076,"make signoff from an empty build (route at e2242f5, ECO stage and sign-off at 804eebe..356a568): ECO changed nothing; SIGNOFF PASS, 28 checks; IR 0.84% VDD 0.71% VSS; see release.rst"
 top-release,dcu_top,final,117.3,0.0,6.2,0,0,50.2,1386.3,89994.4,19405,"make signoff from an empty build with channel-release (90 min to GDS, ECO one round with the clock step, 0 markers); hold buffers 9.07%; SIGNOFF FAIL: gatesim (final netlist, test=readout), slack and ir only on stale open-item rows, 26 passed; IR 0.84% VDD 0.78% VSS; flat +19.9/+2.4 ps; store schedule row -132.4 ps SS; see release.rst"
+top-eco-trials,dcu_top,12_eco,38.5,0.0,6.0,0,0,50.2,,89994.4,19403,"ECO stage trials on copies of top-release's routed database (flow extraction, 4 and 6 threads, outside make): with flavour steps the first round put the register means within 4.2 ps and the store pins within 8.1 ps of their targets; a trial cell and its undo misread u_ram0 by 8 ps, so cell moves are judged by the cell's own delay; a second round in a session of its own measured u_ram0 at -2.1 / +4.8 ps once routed; see top_closure.rst"
+channel-1.0,dcu_channel,final,13.4,0.0,6.7,0,0,55.7,3357.0,9306.6,24076,"empty build at 7fd216d (120 min to GDS, detailed routing 95, 0 violations; ECO stage again at 8f62927, no repair); make signoff at 1a7bb16: SIGNOFF PASS, 28 checks; every own check passes; IR 0.84% VDD 0.71% VSS; see release_1_0.rst"
+top-1.0,dcu_top,final,90.9,0.0,2.4,0,0,50.1,1354.5,89994.4,19085,"same build, to detailed routing at 8f62927 and ECO to GDS at da9b28b (86 min, detailed routing 30, ECO 29, one round, 0 markers); make signoff at 1a7bb16: SIGNOFF PASS, 29 checks; setup +128.4 ps func SS (+90.9 ps at an output), hold +2.4 ps FF at a host input; hold buffers 8.06%; IR 0.84% VDD 0.78% VSS; see release_1_0.rst"

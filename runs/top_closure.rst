@@ -217,3 +217,8 @@ release top's routed database, u_ram0 stood at +5.2 / +13.0 ps after the
 flavour steps; taking one delay cell out and stepping flavours again plan it at
 -3.9 / +5.3 ps once routed. The second round measures the result on the
 routed wires.
+
+In the release 1.0 run (``release_1_0.rst``) the ECO stage's first round
+reached every register mean and store pin with two flavour steps and no
+added cell, and the flat schedule check read the store row at -106.9 ps at
+SS and -61.4 ps at FF against -100 and -55 +-15 ps.

@@ -10,45 +10,47 @@ sequencer, the host upload and download streams and the head of the register
 ring. It is built in the ASAP7 kit in two levels: the hardened partition
 `dcu_channel`, placed four times, and the top `dcu_top`.
 
-![dcu_channel routed](runs/dcu_channel_routed.png)
+![dcu_top routed](runs/dcu_top_routed_small.png)
 
-The partition `dcu_channel` is signed off (SIGNOFF PASS). The top `dcu_top`
-is routed to GDS and not signed off: in the release run its gate-level
-simulation of the final netlist fails one bench run, on a mismatch of the
-upload stream with the interface's command rules (see Status). Figures below
-name the run that made them; the runs are in `runs/runs.csv`, with records
-beside it.
+Both levels are signed off: one build from an empty `build`, signed off by
+`make signoff`, gave SIGNOFF PASS for `dcu_channel` (run `channel-1.0`) and
+for `dcu_top` (run `top-1.0`). Every own check passed but one: flat timing
+misses hold at FF by 4.8 ps on one scan input path (see Status and
+`runs/release_1_0.rst`). Figures below name the run that made them; the runs
+are in `runs/runs.csv`, with records beside it.
 
 ## Targets and results
 
-`channel-release` and `top-release` are one `make signoff -j6` in a clone
-whose `build` started empty (see `runs/release.rst` for the commits it
-spans).
+`channel-1.0` and `top-1.0` are one build in a clone whose `build` started
+empty, signed off by `make signoff -j6 SIGNOFF_ARGS=--record` at commit
+`1a7bb16` (`runs/release_1_0.rst` gives the commit at which each stage ran;
+each stage's inputs there equal those at `1a7bb16`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, `dcu_channel` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `channel-release` |
-| Sign-off, `dcu_top` | SIGNOFF PASS | SIGNOFF FAIL: gatesim; slack and ir failed only on stale open-item rows; 26 passed | `top-release` |
-| Sustained throughput, `bench_samples_per_cycle` | at least 3.9 | 3.9073 | both release runs |
-| Peak throughput, `bench_peak_samples_per_cycle` | 4.0 | 4.0000, no FIFO overflow | both release runs |
-| Coverage, lines and branches | 90% | partition 99.6%, 99.1%; top 99.7%, 99.4% | both release runs |
-| Mutants caught (drawn, control) | 26 of 30, 14 of 20 | partition 30, 18; top 28, 20 | both release runs |
-| Setup / hold slack, every mode and corner | not negative | partition +19.9 / +6.3 ps; top +117.3 / +6.2 ps | `channel-release`, `top-release` |
-| Flat timing across the levels | not negative | setup +19.9 ps func SS; hold +2.4 ps func FF, +6.9 ps shift FF | own check, `top-release` |
-| core_clk insertion, top root to any sink | at most 595 ps | 456.3 ps SS, 285.5 ps FF | own check, `top-release` |
-| cap_clk insertion | at most 350 ps | 205.5 ps SS | own check, `top-release` |
-| Unscheduled skew, in a partition / across | 80 / 100 ps | 51.6 / 78.4 ps SS | own check, `top-release` |
-| Schedule, routed arrivals against SS and FF targets | within 15 ps, none over 150 ps | partition rows in every copy within 8 ps; store row -132.4 ps SS, -78.9 ps FF against -100, -55 | own check, `top-release` |
+| Sign-off, `dcu_channel` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `channel-1.0` |
+| Sign-off, `dcu_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `top-1.0` |
+| Sustained throughput, `bench_samples_per_cycle` | at least 3.9 | 3.9073 | both runs |
+| Peak throughput, `bench_peak_samples_per_cycle` | 4.0 | 4.0000, no FIFO overflow | both runs |
+| Coverage, lines and branches | 90% | partition 99.6%, 99.1%; top 99.7%, 99.4% | both runs |
+| Mutants caught (drawn, control) | 26 of 30, 14 of 20 | partition 30, 18; top 28, 20 | both runs |
+| Setup / hold slack, every mode and corner | not negative | partition +13.4 / +6.7 ps; top +90.9 / +2.4 ps (register paths +128.4 ps setup) | both runs |
+| Flat timing across the levels | not negative | setup +13.4 ps func SS; hold -4.8 ps func FF (open), +4.4 ps shift FF | own check, `top-1.0` |
+| core_clk insertion, top root to any sink | at most 595 ps | 440.9 ps SS, 273.6 ps FF | own check, `top-1.0` |
+| cap_clk insertion | at most 350 ps | 205.5 ps SS | own check, `top-1.0` |
+| Unscheduled skew, in a partition / across | 80 / 100 ps | 50.4 / 72.5 ps SS | own check, `top-1.0` |
+| Schedule, routed arrivals against SS and FF targets | within 15 ps, none over 150 ps | every row of both levels, in every partition copy, within target; store row -106.9 ps SS, -61.4 ps FF against -100, -55 | own check, both runs |
 | Port-register skew per capture channel | 80 ps | 8.3 ps | own check, both runs |
-| Hold buffers, share of standard-cell area | under 8% / 10% | partition 6.33%, top 9.07% | own check, both runs |
-| SLVT share of cells | at most 32% | partition 3.93%, top 9.30%, with partitions 4.38% | own check, both runs |
-| Partition utilization, routed | 56% | 55.69% | `channel-release` |
-| Top channel widths | at most 10 um | 9.5 um | own check, `top-release` |
-| Static drop, partition / top | 1% / 2% | VDD 0.84%, VSS 0.71% / VDD 0.84%, VSS 0.78% | `channel-release`, `top-release` |
-| DRC, routing markers | none beyond a stock block's | 0 markers at both levels; drc and lvs pass | both release runs |
-| Power at the workload | reported | partition 57.2 mW, top 269.7 mW | both release runs |
-| Partition cells | 25,000 planned, 50,000 limit | 18,858 synthesized, 24,076 routed | `channel-release` |
-| CI (`bash .ci/run`) | about 20 minutes | 6.6 minutes, 10 passed, 0 failed | clean clone of commit `00f119a`, empty HOME |
+| Hold buffers, share of standard-cell area | under 8% / 10% | partition 6.33%, top 8.06% | own check, both runs |
+| SLVT share of cells | at most 32% | partition 3.93%, top 7.68%, with partitions 4.23% | own check, both runs |
+| Partition utilization, routed | 56% | 55.69% | `channel-1.0` |
+| Top channel widths | at most 10 um | 9.98 um | own check, `top-1.0` |
+| Static drop, partition / top | 1% / 2% | VDD 0.84%, VSS 0.71% / VDD 0.84%, VSS 0.78% | both runs |
+| DRC, routing markers | none beyond a stock block's | 0 markers at both levels; drc and lvs pass | both runs |
+| Power at the workload | reported | partition 57.2 mW, top 269.6 mW | both runs |
+| Partition cells | 25,000 planned, 50,000 limit | 18,858 synthesized, 24,076 routed | `channel-1.0` |
+| Build time, empty build to GDS, 8 threads | reported | partition 120 min (detailed routing 95), top 86 min (detailed routing 30, ECO 29) | both runs |
+| CI (`bash .ci/run`) | about 20 minutes | 11.5 minutes on a loaded machine, 10 passed, 0 failed | clean clone of commit `f5833b7`, empty HOME |
 
 The partition's outline is 97.632 x 97.68 um and the top's 212.976 x
 426.0 um. Timing that touches the SRAMs rests on their typical-only views
@@ -56,29 +58,21 @@ and is an estimate, and so do the drop and power figures.
 
 ## Status
 
-Closed: the specification and interface documents, the Python reference
-model, the RTL of both levels, frozen at commit `ad73175` (specification,
-section RTL freeze), the bench with coverage and mutants above their bars,
-the FIFO pointer-code test, the constraints of both modes, the flow of both
-levels from RTL to GDS with an ECO stage on the routed database, the hand-off
-views (`make handoff`), the partition's sign-off, the static drop of both
-levels, flat timing, and CI.
+Signed off: both levels. Closed besides: the
+specification and interface documents, the Python reference model, the RTL of
+both levels (frozen, with one change since for a failing test: see the
+specification, section RTL freeze), the bench with coverage and mutants above
+their bars, the FIFO pointer-code test, the constraints of both modes, the
+flow of both levels from RTL to GDS with a scripted ECO stage on the routed
+database, the hand-off views (`make handoff`) and CI.
 
 Open (each in `signoff/pending`):
 
-- The top's gate-level simulation of its final netlist fails the stage
-  'readouts during the clear' of test=readout. The upload RTL drops
-  `host_up_ready` as soon as a READOUT waits and takes a second command only
-  in the next cycle, while the interface says that up to two are accepted.
-  The RTL bench passes only because it drives the host inputs at the clock
-  edge; with them 0.1 ns after the edge the RTL fails the same way. Settling
-  it takes an RTL change (which the freeze allows for a failing test) or a
-  narrower interface rule.
-- The store row of the skew schedule lands 32 ps early at SS and 24 ps at
-  FF in the release run: the ECO stage set the clock on the extracted wires
-  but not again after its own routing. A trial that does put the store pins
-  within 4 ps of their targets after one routed round, but its second routing
-  round in the same session crashed the router, so it is not in the flow.
+- Flat timing: hold in func at FF is -4.8 ps on one path, from the top's
+  input `scan_in[2]` into the first flop of channel 0's FIFO chain. The top's
+  sign-off times the partition by its timing view and passed it, and the
+  ECO stage repairs no path from an input port. A hold buffer on that input
+  and the top's ECO and sign-off again close it.
 - Mutant survivors above the bars, each with its reason.
 
 `signoff` runs with `--record` wrote `runs/signoff.csv`.

@@ -173,3 +173,20 @@ Weaknesses seen in this run
   flavour steps; ``u_ram3`` landed 7.0 ps early at SS in the flow's
   extraction and 12.5 ps early on the top alone with the sign-off
   extraction, within the 15 ps of the schedule.
+
+Release bars
+------------
+
+At commit ``2d714a8``, which holds this record and ``runs/signoff.csv`` from
+the run, ``signoff run --release`` ran on both levels in the same build, each
+into its own folder, at 6 threads:
+
+.. code-block:: text
+
+   SIGNOFF PASS dcu_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dcu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The record check compared each run's main figures with ``runs/signoff.csv``.
+CI (``bash .ci/run``) passed 10 of 10 steps in 633 s on a clean clone of
+``2d714a8`` with an empty HOME.
+

@@ -12,6 +12,8 @@ ring. It is built in the ASAP7 kit in two levels: the hardened partition
 
 ![dcu_top routed](runs/dcu_top_routed_small.png)
 
+Release 1.0 is commit `2d714a8`, at which `signoff run --release` gave
+`SIGNOFF PASS dcu_channel: 29 passed` and `SIGNOFF PASS dcu_top: 30 passed`.
 Both levels are signed off: one build from an empty `build`, signed off by
 `make signoff`, gave SIGNOFF PASS for `dcu_channel` (run `channel-1.0`) and
 for `dcu_top` (run `top-1.0`). Every own check passed but one: flat timing
@@ -50,7 +52,8 @@ each stage's inputs there equal those at `1a7bb16`).
 | Power at the workload | reported | partition 57.2 mW, top 269.6 mW | both runs |
 | Partition cells | 25,000 planned, 50,000 limit | 18,858 synthesized, 24,076 routed | `channel-1.0` |
 | Build time, empty build to GDS, 8 threads | reported | partition 120 min (detailed routing 95), top 86 min (detailed routing 30, ECO 29) | both runs |
-| CI (`bash .ci/run`) | about 20 minutes | 11.5 minutes on a loaded machine, 10 passed, 0 failed | clean clone of commit `f5833b7`, empty HOME |
+| Sign-off with the release bars (`--release`) | SIGNOFF PASS | partition SIGNOFF PASS, 29 checks; top SIGNOFF PASS dcu_top: 30 passed | commit `2d714a8` |
+| CI (`bash .ci/run`) | about 20 minutes | 10.6 minutes, 10 passed, 0 failed | clean clone of commit `2d714a8`, empty HOME |
 
 The partition's outline is 97.632 x 97.68 um and the top's 212.976 x
 426.0 um. Timing that touches the SRAMs rests on their typical-only views

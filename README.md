@@ -52,7 +52,7 @@ each stage's inputs there equal those at `1a7bb16`).
 | Power at the workload | reported | partition 57.2 mW, top 269.6 mW | both runs |
 | Partition cells | 25,000 planned, 50,000 limit | 18,858 synthesized, 24,076 routed | `channel-1.0` |
 | Build time, empty build to GDS, 8 threads | reported | partition 120 min (detailed routing 95), top 86 min (detailed routing 30, ECO 29) | both runs |
-| Sign-off with the release bars (`--release`) | SIGNOFF PASS | partition SIGNOFF PASS, 29 checks; top SIGNOFF PASS dcu_top: 30 passed | commit `2d714a8` |
+| Sign-off with the release bars (`--release`) | SIGNOFF PASS | partition SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks | commit `2d714a8` |
 | CI (`bash .ci/run`) | about 20 minutes | 10.6 minutes, 10 passed, 0 failed | clean clone of commit `2d714a8`, empty HOME |
 
 The partition's outline is 97.632 x 97.68 um and the top's 212.976 x

@@ -13,12 +13,12 @@ set route_hold_allowance_ps 20
 # A partition's timing view is written without the derates of its interior,
 # so a hold check at a partition pin asks up to 16 ps less than the same path
 # timed flat (run top-1.0, 632 partition input pins compared: most read 7 to
-# 8 ps short, the expected-data pins of channel 0 up to 16.1 ps). The ECO
-# therefore aims that much higher at every partition pin: its sessions give
-# the partitions' clock pins a hold uncertainty 16 ps above the constraints'
-# 8 ps, which replaces the clock's own at those pins and nowhere else. The
-# constraints themselves, and so sign-off, keep 8 ps; the flat timing check
-# judges the result.
+# 8 ps short, the expected-data pins of channel 0 up to 16.1 ps). Hold repair
+# therefore aims that much higher at every partition pin: the stages that read
+# these settings (repair, global route and the ECO) give the partitions' clock
+# pins a hold uncertainty 16 ps above the constraints' own, which replaces the
+# clock's at those pins and nowhere else. The constraints themselves, and so
+# sign-off, keep theirs; the flat timing check judges the result.
 set partition_hold_allowance_ps 16
 rename read_constraints read_level_constraints
 proc read_constraints {args} {

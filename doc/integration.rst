@@ -108,6 +108,14 @@ timing figures that depend on them are estimates. Each Liberty view is written
 with only its corner loaded, so that the fast view does not carry the slow
 clock-to-output, which would hide hold failures at the chip level.
 
+The partition's Liberty views leave out its interior derates: a hold check at
+a partition input pin asks less than the same path timed flat, by a median of
+7.9 ps and at most 16.3 ps over the 632 input pins of the four copies at FF in
+``func`` (run ``top-1.1``, measured by ``scripts/probes/partition_pin_hold.py``).
+A design that times the partition by its views needs that much hold margin at
+its pins. The top's flow aims 16 ps higher at them (``flow/dcu_top/eco.tcl``),
+and the flat timing script, which reads both netlists, judges the result.
+
 Clocks and resets
 -----------------
 

@@ -190,3 +190,5 @@ The record check compared each run's main figures with ``runs/signoff.csv``.
 CI (``bash .ci/run``) passed 10 of 10 steps in 633 s on a clean clone of
 ``2d714a8`` with an empty HOME.
 
+
+The flat hold miss above was closed in release 1.1 (``runs/release_1_1.rst``).

@@ -25,3 +25,4 @@ top-release,dcu_top,final,117.3,0.0,6.2,0,0,50.2,1386.3,89994.4,19405,"make sign
 top-eco-trials,dcu_top,12_eco,38.5,0.0,6.0,0,0,50.2,,89994.4,19403,"ECO stage trials on copies of top-release's routed database (flow extraction, 4 and 6 threads, outside make): with flavour steps the first round put the register means within 4.2 ps and the store pins within 8.1 ps of their targets; a trial cell and its undo misread u_ram0 by 8 ps, so cell moves are judged by the cell's own delay; a second round in a session of its own measured u_ram0 at -2.1 / +4.8 ps once routed; see top_closure.rst"
 channel-1.0,dcu_channel,final,13.4,0.0,6.7,0,0,55.7,3357.0,9306.6,24076,"empty build at 7fd216d (120 min to GDS, detailed routing 95, 0 violations; ECO stage again at 8f62927, no repair); make signoff at 1a7bb16: SIGNOFF PASS, 28 checks; every own check passes; IR 0.84% VDD 0.71% VSS; see release_1_0.rst"
 top-1.0,dcu_top,final,90.9,0.0,2.4,0,0,50.1,1354.5,89994.4,19085,"same build, to detailed routing at 8f62927 and ECO to GDS at da9b28b (86 min, detailed routing 30, ECO 29, one round, 0 markers); make signoff at 1a7bb16: SIGNOFF PASS, 29 checks; setup +128.4 ps func SS (+90.9 ps at an output), hold +2.4 ps FF at a host input; hold buffers 8.06%; IR 0.84% VDD 0.78% VSS; see release_1_0.rst"
+top-1.1,dcu_top,final,77.3,0.0,5.1,0,0,50.1,1357.6,89994.4,19128,"release 1.0 build with the top again from its repair stage at bff6f44, its hold repair aiming 16 ps higher at the partition pins (93 min to GDS, detailed routing 30, ECO 49, two rounds, 0 markers); make signoff at bff6f44: SIGNOFF PASS both levels (29 and 28 checks), 25 of 25 steps pass; setup +142.3 ps registers (+77.3 ps at an output), hold +5.1 ps FF; flat setup +13.4, hold +5.1 ps; hold buffers 8.33%; IR 0.84% VDD 0.78% VSS; see release_1_1.rst"

@@ -12,47 +12,47 @@ ring. It is built in the ASAP7 kit in two levels: the hardened partition
 
 ![dcu_top routed](runs/dcu_top_routed_small.png)
 
-Release 1.0 is commit `2d714a8`, at which `signoff run --release` gave
-`SIGNOFF PASS dcu_channel: 29 passed` and `SIGNOFF PASS dcu_top: 30 passed`.
-Both levels are signed off: one build from an empty `build`, signed off by
-`make signoff`, gave SIGNOFF PASS for `dcu_channel` (run `channel-1.0`) and
-for `dcu_top` (run `top-1.0`). Every own check passed but one: flat timing
-misses hold at FF by 4.8 ps on one scan input path (see Status and
-`runs/release_1_0.rst`). Figures below name the run that made them; the runs
-are in `runs/runs.csv`, with records beside it.
+Both levels are signed off, with every own check passing: one build from an
+empty `build`, signed off by `make signoff`, gave SIGNOFF PASS for
+`dcu_channel` (run `channel-1.0`) and for `dcu_top` (run `top-1.1`), and
+25 of 25 sign-off and own-check steps passed (`runs/release_1_1.rst`).
+Release 1.0 (commit `2d714a8`, `runs/release_1_0.rst`) missed flat hold by
+4.8 ps; release 1.1 closes it. Figures below name the run that made them; the
+runs are in `runs/runs.csv`, with records beside it.
 
 ## Targets and results
 
-`channel-1.0` and `top-1.0` are one build in a clone whose `build` started
+`channel-1.0` and `top-1.1` are one build in a clone whose `build` started
 empty, signed off by `make signoff -j6 SIGNOFF_ARGS=--record` at commit
-`1a7bb16` (`runs/release_1_0.rst` gives the commit at which each stage ran;
-each stage's inputs there equal those at `1a7bb16`).
+`bff6f44`. The partition's stages and the top's up to the clock stages ran
+for release 1.0 with the same inputs; the top ran again from its repair stage
+at `bff6f44` (`runs/release_1_1.rst` gives each stage's commit).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, `dcu_channel` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `channel-1.0` |
-| Sign-off, `dcu_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `top-1.0` |
+| Sign-off, `dcu_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `top-1.1` |
 | Sustained throughput, `bench_samples_per_cycle` | at least 3.9 | 3.9073 | both runs |
 | Peak throughput, `bench_peak_samples_per_cycle` | 4.0 | 4.0000, no FIFO overflow | both runs |
 | Coverage, lines and branches | 90% | partition 99.6%, 99.1%; top 99.7%, 99.4% | both runs |
 | Mutants caught (drawn, control) | 26 of 30, 14 of 20 | partition 30, 18; top 28, 20 | both runs |
-| Setup / hold slack, every mode and corner | not negative | partition +13.4 / +6.7 ps; top +90.9 / +2.4 ps (register paths +128.4 ps setup) | both runs |
-| Flat timing across the levels | not negative | setup +13.4 ps func SS; hold -4.8 ps func FF (open), +4.4 ps shift FF | own check, `top-1.0` |
-| core_clk insertion, top root to any sink | at most 595 ps | 440.9 ps SS, 273.6 ps FF | own check, `top-1.0` |
-| cap_clk insertion | at most 350 ps | 205.5 ps SS | own check, `top-1.0` |
-| Unscheduled skew, in a partition / across | 80 / 100 ps | 50.4 / 72.5 ps SS | own check, `top-1.0` |
-| Schedule, routed arrivals against SS and FF targets | within 15 ps, none over 150 ps | every row of both levels, in every partition copy, within target; store row -106.9 ps SS, -61.4 ps FF against -100, -55 | own check, both runs |
+| Setup / hold slack, every mode and corner | not negative | partition +13.4 / +6.7 ps; top +77.3 / +5.1 ps (register paths +142.3 ps setup) | both runs |
+| Flat timing across the levels | not negative | setup +13.4 ps func SS; hold +5.1 ps func FF, +5.1 ps shift FF | own check, `top-1.1` |
+| core_clk insertion, top root to any sink | at most 595 ps | 444.0 ps SS, 275.9 ps FF | own check, `top-1.1` |
+| cap_clk insertion | at most 350 ps | 205.5 ps SS | own check, `top-1.1` |
+| Unscheduled skew, in a partition / across | 80 / 100 ps | 50.4 / 79.9 ps SS | own check, `top-1.1` |
+| Schedule, routed arrivals against SS and FF targets | within 15 ps, none over 150 ps | every row of both levels, in every partition copy, within target; store row -95.7 ps SS, -61.3 ps FF against -100, -55 | own check, both runs |
 | Port-register skew per capture channel | 80 ps | 8.3 ps | own check, both runs |
-| Hold buffers, share of standard-cell area | under 8% / 10% | partition 6.33%, top 8.06% | own check, both runs |
-| SLVT share of cells | at most 32% | partition 3.93%, top 7.68%, with partitions 4.23% | own check, both runs |
+| Hold buffers, share of standard-cell area | under 8% / 10% | partition 6.33%, top 8.33% | own check, both runs |
+| SLVT share of cells | at most 32% | partition 3.93%, top 7.89%, with partitions 4.25% | own check, both runs |
 | Partition utilization, routed | 56% | 55.69% | `channel-1.0` |
-| Top channel widths | at most 10 um | 9.98 um | own check, `top-1.0` |
+| Top channel widths | at most 10 um | 9.98 um | own check, `top-1.1` |
 | Static drop, partition / top | 1% / 2% | VDD 0.84%, VSS 0.71% / VDD 0.84%, VSS 0.78% | both runs |
 | DRC, routing markers | none beyond a stock block's | 0 markers at both levels; drc and lvs pass | both runs |
 | Power at the workload | reported | partition 57.2 mW, top 269.6 mW | both runs |
 | Partition cells | 25,000 planned, 50,000 limit | 18,858 synthesized, 24,076 routed | `channel-1.0` |
-| Build time, empty build to GDS, 8 threads | reported | partition 120 min (detailed routing 95), top 86 min (detailed routing 30, ECO 29) | both runs |
-| Sign-off with the release bars (`--release`) | SIGNOFF PASS | partition SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks | commit `2d714a8` |
+| Build time, empty build to GDS, 8 threads | reported | partition 120 min (detailed routing 95), top 86 min in `top-1.0` (detailed routing 30, ECO 29); `top-1.1` from repair 93 min (ECO 49, two rounds) | both runs |
+| Sign-off with the release bars (`--release`) | SIGNOFF PASS | not yet run for release 1.1; release 1.0: partition 29 checks, top 30 checks, SIGNOFF PASS | commit `2d714a8` |
 | CI (`bash .ci/run`) | about 20 minutes | 10.6 minutes, 10 passed, 0 failed | clean clone of commit `2d714a8`, empty HOME |
 
 The partition's outline is 97.632 x 97.68 um and the top's 212.976 x
@@ -71,11 +71,6 @@ database, the hand-off views (`make handoff`) and CI.
 
 Open (each in `signoff/pending`):
 
-- Flat timing: hold in func at FF is -4.8 ps on one path, from the top's
-  input `scan_in[2]` into the first flop of channel 0's FIFO chain. The top's
-  sign-off times the partition by its timing view and passed it, and the
-  ECO stage repairs no path from an input port. A hold buffer on that input
-  and the top's ECO and sign-off again close it.
 - Mutant survivors above the bars, each with its reason.
 
 `signoff` runs with `--record` wrote `runs/signoff.csv`.
@@ -91,7 +86,7 @@ Open (each in `signoff/pending`):
 | `tests/` | model tests, FIFO pointer-code test and the own checks' tests; their inputs (broken constraints, schedules, patches and the scripts that make broken databases) in `tests/cases/` |
 | `constraints/` | SDC of both levels for the func and shift modes (and the flow's own mode) |
 | `flow/` | Tcl flow library (`flow/lib/`) and the per-level setup, floorplan, power, placement and clock files |
-| `scripts/` | floorplan check and the project's own sign-off scripts |
+| `scripts/` | floorplan check, the project's own sign-off scripts (`checks/`), the generators of the documents' tables (`report/`) and a probe of the partition views' hold gap (`probes/`) |
 | `signoff/` | sign-off configurations, the specification's limits and the open items |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table, run records and layout pictures |

@@ -173,6 +173,28 @@ Weaknesses seen in this run
   times it by its views must allow for that (``doc/integration.rst``).
 - The partition's databases differ between builds from the clock stage on,
   at the same inputs and thread count.
+- No build from an empty folder ran at one commit for release 1.1: the
+  stages that did not run again were matched to ``bff6f44`` by make's
+  content stamps, and since the partition's flow does not repeat exactly
+  from the clock stage on, a fresh build may give other figures.
 - The ECO stage's second round reroutes the whole top for one added cell
   (23 minutes), since each round ends with a detailed route of the routed
   database.
+
+Release bars
+------------
+
+At commit ``24c36a5``, which holds this record and ``runs/signoff.csv`` from
+the run, ``signoff run --release`` ran on both levels in the same build, each
+into its own folder, at 6 threads:
+
+.. code-block:: text
+
+   SIGNOFF PASS dcu_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dcu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The record check compared each run's main figures with ``runs/signoff.csv``
+(17 of 17 items at each level). CI (``bash .ci/run``) passed 10 of 10 steps
+in 525 s on a clean clone of ``24c36a5`` with an empty HOME. The top's
+hand-off views were written again from top-1.1 (``make views`` and
+``make handoff LEVEL=dcu_top``).

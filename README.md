@@ -16,6 +16,8 @@ Both levels are signed off, with every own check passing: one build from an
 empty `build`, signed off by `make signoff`, gave SIGNOFF PASS for
 `dcu_channel` (run `channel-1.0`) and for `dcu_top` (run `top-1.1`), and
 25 of 25 sign-off and own-check steps passed (`runs/release_1_1.rst`).
+Release 1.1 is commit `24c36a5`, at which `signoff run --release` gave
+`SIGNOFF PASS dcu_channel: 29 passed` and `SIGNOFF PASS dcu_top: 30 passed`.
 Release 1.0 (commit `2d714a8`, `runs/release_1_0.rst`) missed flat hold by
 4.8 ps; release 1.1 closes it. Figures below name the run that made them; the
 runs are in `runs/runs.csv`, with records beside it.
@@ -52,8 +54,8 @@ at `bff6f44` (`runs/release_1_1.rst` gives each stage's commit).
 | Power at the workload | reported | partition 57.2 mW, top 269.6 mW | both runs |
 | Partition cells | 25,000 planned, 50,000 limit | 18,858 synthesized, 24,076 routed | `channel-1.0` |
 | Build time, empty build to GDS, 8 threads | reported | partition 120 min (detailed routing 95), top 86 min in `top-1.0` (detailed routing 30, ECO 29); `top-1.1` from repair 93 min (ECO 49, two rounds) | both runs |
-| Sign-off with the release bars (`--release`) | SIGNOFF PASS | not yet run for release 1.1; release 1.0: partition 29 checks, top 30 checks, SIGNOFF PASS | commit `2d714a8` |
-| CI (`bash .ci/run`) | about 20 minutes | 10.6 minutes, 10 passed, 0 failed | clean clone of commit `2d714a8`, empty HOME |
+| Sign-off with the release bars (`--release`) | SIGNOFF PASS | partition SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks | commit `24c36a5` |
+| CI (`bash .ci/run`) | about 20 minutes | 8.8 minutes, 10 passed, 0 failed | clean clone of commit `24c36a5`, empty HOME |
 
 The partition's outline is 97.632 x 97.68 um and the top's 212.976 x
 426.0 um. Timing that touches the SRAMs rests on their typical-only views

@@ -208,9 +208,10 @@ TOP_RUN = $(SIGNOFF)/dcu_top
 CHANNEL_TIMED = --db build/dcu_channel/final.odb --parasitics dcu_channel=$(CHANNEL_RUN)/parasitics
 FLAT_TIMED = --netlist dcu_top=$(TOP_RUN)/layout/final.v --netlist dcu_channel=$(CHANNEL_RUN)/layout/final.v \
   --parasitics dcu_top=$(TOP_RUN)/parasitics --parasitics dcu_channel=$(CHANNEL_RUN)/parasitics
+level_views = --view SS=build/$(1)/$(1).ss.lib --view FF=build/$(1)/$(1).ff.lib
 TIMING_CHECKS = insertion skew schedule port_skew clock_slew
-SIGNOFF_STEPS_dcu_channel = run utilization hold_buffers slvt scan_shift floorplan $(TIMING_CHECKS)
-SIGNOFF_STEPS_dcu_top = run utilization hold_buffers slvt scan_shift floorplan xprop flat_timing grid_joins $(TIMING_CHECKS)
+SIGNOFF_STEPS_dcu_channel = run utilization hold_buffers slvt scan_shift floorplan $(TIMING_CHECKS) views
+SIGNOFF_STEPS_dcu_top = run utilization hold_buffers slvt scan_shift floorplan xprop flat_timing grid_joins $(TIMING_CHECKS) views
 SIGNOFF_STEPS = $(foreach level,dcu_channel dcu_top,$(addprefix signoff-$(level)-,$(SIGNOFF_STEPS_$(level))))
 .PHONY: signoff $(SIGNOFF_STEPS)
 
@@ -258,6 +259,14 @@ signoff-dcu_top-xprop:
 
 signoff-dcu_top-flat_timing:
 	$(call step,$(OWN),$@,$(PYTHON) scripts/checks/flat_timing.py $(FLAT_TIMED),keep going)
+
+# each level's timing views against the routed top timed flat: the
+# partition's at its pins in each copy, the top's at its ports
+signoff-dcu_channel-views: signoff-dcu_top-run
+signoff-dcu_top-views: $(filter %.ss.lib %.ff.lib,$(VIEWS_dcu_top))
+signoff-dcu_channel-views signoff-dcu_top-views:
+	$(call step,$(OWN),$@,$(PYTHON) scripts/checks/views.py --level $(word 2,$(subst -, ,$@)) $(FLAT_TIMED) \
+	  $(call level_views,$(word 2,$(subst -, ,$@))),keep going)
 
 $(addprefix signoff-dcu_channel-,$(TIMING_CHECKS)):
 	$(call step,$(OWN),$@,$(PYTHON) scripts/checks/$(lastword $(subst -, ,$@)).py $(CHANNEL_TIMED),keep going)

@@ -1,8 +1,7 @@
 # constraint_mode is func or shift for sign-off and hand-off, flow for
 # implementation (scan_en left free, so that repair sees the shift paths
 # through the entry clock gates), and views for the partition's timing
-# views (as flow, but with no driving cell on the clock ports, which
-# write_timing_model would count into every arc).
+# views (as flow, without drivers, loads or port budgets).
 if {![info exists constraint_mode]} {
   set constraint_mode flow
 }
@@ -29,6 +28,12 @@ foreach {clock period} [list core_clk $core_period cap_clk $capture_period ring_
   set_clock_uncertainty -hold 8 [get_clocks $clock]
 }
 
+# clock-path transition
+# 80 ps is the largest library slew at which no sink's setup and hold window
+# and no tree buffer's delay grows by more than 10 ps over the routed trees'
+# worst register clock slew at SS (specification, Clock-path transition).
+set_max_transition 80 -clock_path [get_clocks {core_clk cap_clk ring_clk}]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -45,12 +50,12 @@ if {$constraint_mode eq "func"} {
 }
 
 # drivers and loads
-if {$constraint_mode eq "views"} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-} else {
+# The views mode has none: write_timing_model would count a driving cell into
+# every arc, and the views' generator sets the input slews itself.
+if {$constraint_mode ne "views"} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+  set_load 10 [all_outputs]
 }
-set_load 10 [all_outputs]
 
 # derates
 set_timing_derate -early 0.95
@@ -66,6 +71,31 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 set capture [at_mean_arrival cap_clk]
+
+# clock domain crossings
+# The three clocks are asynchronous. Each crossing is a Gray pointer or a
+# handshake into a two-stage synchronizer, or a FIFO word or ring request
+# held stable until its synchronized qualifier arrives, so its path is held
+# within one core_clk period (the shortest) and its hold check is cut.
+foreach {launch latch} {cap_clk core_clk core_clk cap_clk ring_clk core_clk core_clk ring_clk} {
+  set_max_delay -ignore_clock_latency $core_period -from [get_clocks $launch] -to [get_clocks $latch]
+  set_false_path -hold -from [get_clocks $launch] -to [get_clocks $latch]
+}
+
+# resets
+# Each raw reset asserts at once and is released through dcu_reset_sync in
+# its own domain, so it is bounded to one core_clk period and its hold cut.
+set resets [get_ports {core_rst_n cap_rst_n ring_rst_n}]
+set_max_delay -ignore_clock_latency $core_period -from $resets
+set_false_path -hold -from $resets
+
+# port budgets
+# write_timing_model sets every port delay and load aside while it writes a
+# view, and the views' generator times each input from its pin alone, so
+# the views mode has no port budgets.
+if {$constraint_mode eq "views"} {
+  return
+}
 
 # capture port
 # Source synchronous, so the budget counts from the forwarded clock at its pin.
@@ -109,24 +139,7 @@ foreach {chain arrival period} [list 0 $core $core_period 1 $core $core_period 2
   set_output_delay {*}$arrival -max [expr {0.25 * $period}] [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$arrival -min 0 [get_ports "scan_out\[$chain\]"]
 }
-if {$constraint_mode in {flow views}} {
+if {$constraint_mode eq "flow"} {
   set_input_delay {*}$core -max [expr {0.25 * $core_period}] [get_ports scan_en]
   set_input_delay {*}$core -min 0 [get_ports scan_en]
 }
-
-# clock domain crossings
-# The three clocks are asynchronous. Each crossing is a Gray pointer or a
-# handshake into a two-stage synchronizer, or a FIFO word or ring request
-# held stable until its synchronized qualifier arrives, so its path is held
-# within one core_clk period (the shortest) and its hold check is cut.
-foreach {launch capture} {cap_clk core_clk core_clk cap_clk ring_clk core_clk core_clk ring_clk} {
-  set_max_delay -ignore_clock_latency $core_period -from [get_clocks $launch] -to [get_clocks $capture]
-  set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
-}
-
-# resets
-# Each raw reset asserts at once and is released through dcu_reset_sync in
-# its own domain, so it is bounded to one core_clk period and its hold cut.
-set resets [get_ports {core_rst_n cap_rst_n ring_rst_n}]
-set_max_delay -ignore_clock_latency $core_period -from $resets
-set_false_path -hold -from $resets

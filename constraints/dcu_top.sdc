@@ -1,7 +1,7 @@
 # constraint_mode is func or shift for sign-off and hand-off, flow for
 # implementation (scan_en left free, so that repair sees the shift paths),
-# and views for timing views (as flow, with no driving cell on the clock
-# ports, which write_timing_model would count into every arc).
+# and views for timing views (as flow, without drivers, loads or port
+# budgets).
 if {![info exists constraint_mode]} {
   set constraint_mode flow
 }
@@ -31,6 +31,12 @@ set_clock_uncertainty -setup [expr {ceil(0.03 * $capture_period)}] [get_clocks $
 set_clock_uncertainty -setup [expr {ceil(0.03 * $ring_period)}] [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# clock-path transition
+# 80 ps is the largest library slew at which no sink's setup and hold window
+# and no tree buffer's delay grows by more than 10 ps over the routed trees'
+# worst register clock slew at SS (specification, Clock-path transition).
+set_max_transition 80 -clock_path [get_clocks [concat core_clk $capture_clocks ring_clk]]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -47,12 +53,12 @@ if {$constraint_mode eq "func"} {
 }
 
 # drivers and loads
-if {$constraint_mode eq "views"} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-} else {
+# The views mode has none: write_timing_model would count a driving cell into
+# every arc, and the views' generator sets the input slews itself.
+if {$constraint_mode ne "views"} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+  set_load 10 [all_outputs]
 }
-set_load 10 [all_outputs]
 
 # Implementation keeps slews 60 ps under the library's 320 ps at SS: on the
 # first routed top, extraction read the 310 um net from the channel to the
@@ -70,9 +76,65 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 
+# The partitions' timing views carry the partition's own derates, so their
+# arcs take none here. Flat timing reads the partitions' netlists instead.
+set partition_views [get_lib_cells -quiet */dcu_channel]
+if {[llength $partition_views] > 0} {
+  set_timing_derate -cell_delay -early 1.0 $partition_views
+  set_timing_derate -cell_delay -late 1.0 $partition_views
+}
+
+# Timed flat, with the partitions' netlists, the partitions' own capture
+# clock crossings and macro derates apply as their constraints give them.
+if {[llength $partition_views] == 0 && [llength [get_cells -quiet -hierarchical -filter "ref_name == dcu_channel"]] > 0} {
+  foreach capture_clock $capture_clocks {
+    foreach {launch latch} [list $capture_clock core_clk core_clk $capture_clock] {
+      set_max_delay -ignore_clock_latency $core_period -from [get_clocks $launch] -to [get_clocks $latch]
+      set_false_path -hold -from [get_clocks $launch] -to [get_clocks $latch]
+    }
+  }
+  foreach macro {fakeregfile_128x64 fakeram_256x64} {
+    set_timing_derate -cell_delay -early 0.90 [get_lib_cells */$macro]
+    set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$macro]
+  }
+}
+
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
+
+# clock domain crossings
+# ring_clk and core_clk are asynchronous. The ring head's request and
+# acknowledge pass through two-stage synchronizers, and its request and reply
+# words are held stable until the synchronized handshake arrives, so each
+# path is held within one core_clk period and its hold check is cut.
+foreach {launch latch} {ring_clk core_clk core_clk ring_clk} {
+  set_max_delay -ignore_clock_latency $core_period -from [get_clocks $launch] -to [get_clocks $latch]
+  set_false_path -hold -from [get_clocks $launch] -to [get_clocks $latch]
+}
+
+# resets
+# Each raw reset asserts at once and is released through dcu_reset_sync in
+# its own domain, so it is bounded to one core_clk period and its hold cut.
+set resets [get_ports {core_rst_n cap_rst_n0 cap_rst_n1 cap_rst_n2 cap_rst_n3 ring_rst_n}]
+set_max_delay -ignore_clock_latency $core_period -from $resets
+set_false_path -hold -from $resets
+
+# scan_en changes only between shift and capture, while the tester runs
+# every root at the 10 ns shift period, so its paths get one shift period in
+# place of the functional clock it is timed against in the flow and views
+# modes. Hold keeps its check.
+if {$constraint_mode in {flow views}} {
+  set_max_delay 10000 -from [get_ports scan_en]
+}
+
+# port budgets
+# write_timing_model sets every port delay and load aside while it writes a
+# view, and the views' generator times each input from its pin alone, so
+# the views mode has no port budgets.
+if {$constraint_mode eq "views"} {
+  return
+}
 
 # capture ports
 # Source synchronous, so each budget counts from its forwarded clock at the pin.
@@ -129,29 +191,7 @@ foreach {chain arrival period} $chains {
   set_output_delay {*}$arrival -max [expr {0.25 * $period}] [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$arrival -min 0 [get_ports "scan_out\[$chain\]"]
 }
-if {$constraint_mode in {flow views}} {
+if {$constraint_mode eq "flow"} {
   set_input_delay {*}$core -max [expr {0.25 * $core_period}] [get_ports scan_en]
   set_input_delay {*}$core -min 0 [get_ports scan_en]
-  # scan_en changes only between shift and capture, while the tester runs
-  # every root at the 10 ns shift period, so its paths get one shift period
-  # in place of the functional clock it is timed against here. Hold keeps
-  # its check.
-  set_max_delay 10000 -from [get_ports scan_en]
 }
-
-# clock domain crossings
-# ring_clk and core_clk are asynchronous. The ring head's request and
-# acknowledge pass through two-stage synchronizers, and its request and reply
-# words are held stable until the synchronized handshake arrives, so each
-# path is held within one core_clk period and its hold check is cut.
-foreach {launch capture} {ring_clk core_clk core_clk ring_clk} {
-  set_max_delay -ignore_clock_latency $core_period -from [get_clocks $launch] -to [get_clocks $capture]
-  set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
-}
-
-# resets
-# Each raw reset asserts at once and is released through dcu_reset_sync in
-# its own domain, so it is bounded to one core_clk period and its hold cut.
-set resets [get_ports {core_rst_n cap_rst_n0 cap_rst_n1 cap_rst_n2 cap_rst_n3 ring_rst_n}]
-set_max_delay -ignore_clock_latency $core_period -from $resets
-set_false_path -hold -from $resets

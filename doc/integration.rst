@@ -55,10 +55,14 @@ first, so the target can take hours after a change. The rules are in
        top's sign-off; the top's by no check
    * - ``LEVEL.ss.lib``, ``LEVEL.tt.lib``, ``LEVEL.ff.lib``
      - ``make views``: ``flow/lib/views.tcl``, ``write_timing_model`` with one
-       corner loaded, from that corner's SPEF and the views constraints
+       corner loaded, from that corner's SPEF and the views constraints, with
+       the level's derates and slew limits folded in by
+       ``flow/lib/view_arcs.tcl`` and ``flow/lib/view_arcs.py`` (see Timing
+       views); the top's are written from the flat design
      - SS, TT, FF
      - the partition's SS and FF views by the top's flow, and all three by
-       the top's sign-off timing; the top's by no check
+       the top's sign-off timing; the SS and FF views of both levels by the
+       views check of ``make signoff``
    * - ``LEVEL.v``
      - ``make views``: ``flow/lib/views.tcl``, ``write_verilog`` of
        ``final.odb`` without fill
@@ -108,13 +112,49 @@ timing figures that depend on them are estimates. Each Liberty view is written
 with only its corner loaded, so that the fast view does not carry the slow
 clock-to-output, which would hide hold failures at the chip level.
 
-The partition's Liberty views leave out its interior derates: a hold check at
-a partition input pin asks less than the same path timed flat, by a median of
-7.9 ps and at most 16.3 ps over the 632 input pins of the four copies at FF in
-``func`` (run ``top-1.1``, measured by ``scripts/probes/partition_pin_hold.py``).
-A design that times the partition by its views needs that much hold margin at
-its pins. The top's flow aims 16 ps higher at them (``flow/dcu_top/eco.tcl``),
-and the flat timing script, which reads both netlists, judges the result.
+Timing views
+------------
+
+``write_timing_model`` sets the constraints' timing derates aside while it
+writes a view, at any setting (OpenSTA does so on purpose, together with the
+port delays and loads), so the views that it writes ask for less hold than
+the design timed flat. A
+check at a partition input of run ``top-1.1`` asked 7.9 ps less at the median
+and 16.3 ps less at most. Every view is therefore rewritten after the tool
+has written it. In the same session, each arc that the tool wrote is measured
+again from its pin alone, as the tool measures it, but with the level's
+derates in force, and the generator checks that the same measurement without
+the derates gives the tool's own value. The view then takes the derated
+value:
+
+* a setup or hold check takes the derated margin;
+* a clock-to-output arc becomes a pair, the late-derated maximum and an
+  early-derated minimum, which the timer tells apart by an SDF condition of
+  its own, since the tool writes only the maximum;
+* a setup check under ``set_max_delay -ignore_clock_latency`` in the level's
+  constraints (the reset inputs) leaves the clock latency out, as the parent
+  times such a path.
+
+Each arc is measured four times, with the clock ports and the data inputs
+each at an ideal slew and at its limit, and keeps the worst value. The limits
+are stated in the view as each input's ``max_transition``: 80 ps at a clock
+port (the clock-path transition limit of the specification) and 100 ps at a
+data pin. A parent must meet them, and the sign-off slew check holds it to
+them. The clock-to-output tables are fitted to the measured delay at 10 fF,
+the output load of the constraints.
+
+A view already carries its level's derates, so the parent must not derate
+it again: ``dcu_top.sdc`` sets a cell derate of 1.0 on the partition's views,
+and chip integration must do the same for ``dcu_top``. The top's own views
+are written from the top timed with the partition's views.
+
+The views check of ``make signoff`` (``scripts/checks/views.py``) compares the
+views with the routed design in both modes at SS and FF. For the partition it
+compares the worst slack through every input and output pin of each of the
+four copies, timed through the views and flat; for the top it compares each
+arc with the same measurement on the flat design from the top's ports. It
+fails on any pin at which a view is optimistic by more than 0.5 ps. The
+figures of the release build are in its run record.
 
 Clocks and resets
 -----------------

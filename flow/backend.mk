@@ -14,7 +14,7 @@ EMPTY_CELLS = fake.*
 define view_rule
 build/$(1)/stamps/view_$(2)$(3): build/$(1)/final.odb $(5) FORCE
 	@$$(STAMP) $$@ build/$(1)/final.odb $(5) flow/lib/flow.tcl flow/lib/platform.tcl flow/lib/backend.tcl \
-	  flow/lib/views.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl $$(wildcard constraints/$(1).*sdc)
+	  flow/lib/views.tcl flow/lib/view_arcs.tcl flow/lib/view_arcs.py flow/$(1)/setup.tcl flow/$(1)/clock.tcl $$(wildcard constraints/$(1).*sdc)
 
 $(firstword $(4)): build/$(1)/stamps/view_$(2)$(3)
 	@mkdir -p build/$(1)/logs

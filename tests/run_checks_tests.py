@@ -79,6 +79,20 @@ def prepare(refresh):
         sys.exit("run_checks_tests: no clock gate of FIFO entry 0 in the netlist")
     (BAD / "gate_test_enable_low.v").write_text(text[:gate.start(2)] + "1'b0" + text[gate.end(2):])
 
+    # each level's views with every setup and hold check 20 ps lower, and one
+    # with a line that is not Liberty
+    for level in ("dcu_channel", "dcu_top"):
+        for corner in ("ss", "ff"):
+            view = ROOT / "build" / level / f"{level}.{corner}.lib"
+            if not view.is_file():
+                sys.exit(f"run_checks_tests: {view} is missing; make LEVEL={level} views first")
+            lowered = re.sub(r"(timing_type : (?:setup|hold)_rising;.*?)(?=\n\s*\}\n\s*\}\n)",
+                             lambda check: re.sub(r'values\("(-?[\d.]+)"\)', lambda value: f'values("{float(value[1]) - 20:.5f}")', check[1]),
+                             view.read_text(), flags=re.S)
+            (BAD / f"{level}.{corner}.lowered.lib").write_text(lowered)
+    garbled = (ROOT / "build" / "dcu_top" / "dcu_top.ff.lib").read_text().replace("timing() {", "timing() { ??", 1)
+    (BAD / "dcu_top.ff.garbled.lib").write_text(garbled)
+
 
 def cases(signoff):
     python = [sys.executable]
@@ -89,7 +103,13 @@ def cases(signoff):
     top_netlists = ["--netlist", f"dcu_top={ROOT / 'build' / 'dcu_top' / 'synth.v'}", "--netlist", f"dcu_channel={FLAT / 'dcu_channel.v'}"]
     routed = [argument for level in ("dcu_top", "dcu_channel") for argument in
               ("--netlist", f"{level}={signoff / level / 'layout' / 'final.v'}", "--parasitics", f"{level}={signoff / level / 'parasitics'}")]
+    routed_channel = ["--db", ROOT / "build" / "dcu_channel" / "final.odb", "--parasitics", f"dcu_channel={signoff / 'dcu_channel' / 'parasitics'}"]
     copies_alone = routed + ["--schedule", f"dcu_top={CASES / 'top_schedule_empty.tcl'}"]
+
+    def views(level, ss=None, ff=None):
+        built = ROOT / "build" / level
+        return python + [CHECKS / "views.py", "--level", level] + routed + [
+            "--view", f"SS={ss or built / f'{level}.ss.lib'}", "--view", f"FF={ff or built / f'{level}.ff.lib'}"]
     return [
         ("utilization", "placed partition, before the tree and repair", "fail",
          ODB_PYTHON + [CHECKS / "utilization.py", BASE / "dcu_channel.7_place.odb"]),
@@ -119,12 +139,22 @@ def cases(signoff):
          python + [CHECKS / "flat_timing.py"] + top_netlists + ["--parasitics", f"dcu_channel={FLAT}"]),
         ("flat_timing", "synthesized top and trial partition, estimated", "fail",
          python + [CHECKS / "flat_timing.py"] + top_netlists + ["--parasitics", f"dcu_channel={FLAT}", "--estimate"]),
-        ("clock_slew", "the project's constraints", "none", python + [CHECKS / "clock_slew.py"] + tree),
-        ("clock_slew", "a 30 ps clock-path limit", "fail",
-         python + [CHECKS / "clock_slew.py"] + tree + ["--mode", f"func={CASES / 'clock_slew_limit.sdc'}"]),
+        ("clock_slew", "routed partition, the project's constraints", "pass", python + [CHECKS / "clock_slew.py"] + routed_channel),
+        ("clock_slew", "routed partition, a clock without a limit", "fail",
+         python + [CHECKS / "clock_slew.py"] + routed_channel + ["--corners", "SS", "--mode", f"func={CASES / 'clock_slew_unlimited.sdc'}"]),
+        ("clock_slew", "routed partition, a 50 ps clock-path limit", "fail",
+         python + [CHECKS / "clock_slew.py"] + routed_channel + ["--corners", "SS", "--mode", f"func={CASES / 'clock_slew_limit.sdc'}"]),
         ("grid_joins", "the top's power grid", "pass", ODB_PYTHON + [CHECKS / "grid_joins.py", GRID / "top.3_pdn.odb"]),
         ("grid_joins", "one partition strap without its M6 to M7 vias", "fail",
          ODB_PYTHON + [CHECKS / "grid_joins.py", GRID / "gap.odb"]),
+        ("views", "the partition's views", "pass", views("dcu_channel")),
+        ("views", "the partition's views, every check 20 ps lower", "fail",
+         views("dcu_channel", BAD / "dcu_channel.ss.lowered.lib", BAD / "dcu_channel.ff.lowered.lib")),
+        ("views", "the partition's view at FF missing", "error", views("dcu_channel", ff=BAD / "dcu_channel.ff.missing.lib")),
+        ("views", "the top's views", "pass", views("dcu_top")),
+        ("views", "the top's views, every check 20 ps lower", "fail",
+         views("dcu_top", BAD / "dcu_top.ss.lowered.lib", BAD / "dcu_top.ff.lowered.lib")),
+        ("views", "the top's view at FF with a line that is not Liberty", "error", views("dcu_top", ff=BAD / "dcu_top.ff.garbled.lib")),
         ("xprop", "the RTL", "pass", python + [CHECKS / "xprop.py"]),
         ("xprop", "sequencer state without reset", "fail", python + [CHECKS / "xprop.py", "--patch", CASES / "xprop_state_reset.patch"]),
         ("scan_shift", "placed partition", "pass", python + [CHECKS / "scan_shift.py", "--db", BASE / "dcu_channel.7_place.odb"]),

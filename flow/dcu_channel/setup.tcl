@@ -27,3 +27,13 @@ set macro_halo 2.0
 
 # scan chains by index, each on one clock root
 set scan_chains {core_clk core_clk cap_clk ring_clk}
+
+# timing views
+# Their checks hold for an input slew up to this at every data pin, which
+# the views state as each pin's max_transition; a scalar check cannot follow
+# the slew, and a 187 ps edge at a partition pin of run top-1.1 read 22 ps of
+# setup better through the view than flat.
+set view_input_transition_ps 100
+# clock-to-output delays are fitted at the load that the constraints give
+# every output
+set view_output_load_ff 10

@@ -4,15 +4,19 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_sink_cluster 20
 set clock_cluster_diameter 20
+# A BUFx8 of the tree fed six leaf buffers over 160 um at 100 ps of slew
+# (SS, placement estimate), past the clock-path limit; the tree's nets are
+# cut into shorter wires after it is built.
+set clock_wire_length_um 60
 
 # The partitions' core_clk and ring_clk pins hang on balanced spines in the
 # channel between the partition column and the stores, built by script, with
 # repeaters on the way from the port. The capture clocks go straight from their
 # west ports to the partitions, with no buffer.
 set spine_buffer BUFx12_ASAP7_75t_L
-set spine_pin_buffer BUFx4_ASAP7_75t_L
+set spine_pin_buffer BUFx8_ASAP7_75t_L
 set spine_channel_offset_um 3.0
-set spine_repeater_um 150.0
+set spine_repeater_um 75.0
 set capture_clock_ports {cap_clk0 cap_clk1 cap_clk2 cap_clk3}
 set spine_ports {core_clk ring_clk}
 

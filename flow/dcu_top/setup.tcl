@@ -33,3 +33,13 @@ set scan_chains {core_clk core_clk cap_clk0 cap_clk1 cap_clk2 cap_clk3 ring_clk}
 # The platform gives M8 and M9 no resistance, which stops the drop analysis
 # (PSM-0021); these are the extraction rules' values.
 set extra_layer_rc {M8 8.4e-3 M9 8.9e-3}
+
+# timing views
+# Their checks hold for an input slew up to this at every data pin, which
+# the views state as each pin's max_transition; a scalar check cannot follow
+# the slew, and a 187 ps edge at a partition pin of run top-1.1 read 22 ps of
+# setup better through the view than flat.
+set view_input_transition_ps 100
+# clock-to-output delays are fitted at the load that the constraints give
+# every output
+set view_output_load_ff 10

@@ -27,11 +27,13 @@ foreach iterm $macro_iterms {
 # The capture registers come off cap_clk and get the first branch after the
 # tree is built, since hold at the capture inputs has only the minimum input
 # delay to cover their clock latency.
-set capture_iterms {}
+set capture_registers [dict create]
 foreach pin [get_fanout -from [get_ports $capture_ports] -endpoints_only -flat] {
-  lappend capture_iterms [[[sta::sta_to_db_pin $pin] getInst] findITerm CLK]
+  set register [[sta::sta_to_db_pin $pin] getInst]
+  dict set capture_registers [$register getName] [$register findITerm CLK]
 }
-set capture_iterms [lsort -unique $capture_iterms]
+# in name order, since the handles sort by address, which differs from run to run
+set capture_iterms [lmap name [lsort [dict keys $capture_registers]] {dict get $capture_registers $name}]
 if {[llength $capture_iterms] != $capture_register_count} {
   utl::error FLW 20 "[llength $capture_iterms] capture registers found, not $capture_register_count"
 }
@@ -115,5 +117,6 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+report_clock_slew
 record_stage 8_cts
 save_stage 8_cts

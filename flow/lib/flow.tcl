@@ -43,6 +43,68 @@ proc block_view {block kind} {
   return [file dirname $flow_root]/build/$block/$block.$kind
 }
 
+# clock-path transition limits, as the constraints set them
+set clock_limits [dict create]
+if {[info commands set_max_transition_as_read] eq ""} {
+  rename set_max_transition set_max_transition_as_read
+  proc set_max_transition {args} {
+    set_max_transition_as_read {*}$args
+    if {"-clock_path" ni $args} {
+      return
+    }
+    lassign [lsearch -all -inline -not -glob $args -*] value objects
+    foreach clock $objects {
+      dict set ::clock_limits [get_name $clock] $value
+    }
+  }
+}
+
+# ports that set_max_delay paths start from, as the constraints name them
+set max_delay_ports {}
+if {[info commands set_max_delay_as_read] eq ""} {
+  rename set_max_delay set_max_delay_as_read
+  proc set_max_delay {args} {
+    set_max_delay_as_read {*}$args
+    set from [lsearch -exact $args -from]
+    if {$from < 0} {
+      return
+    }
+    foreach object [lindex $args [expr {$from + 1}]] {
+      if {![catch {get_full_name $object} name] && [llength [get_ports -quiet $name]] > 0} {
+        lappend ::max_delay_ports $name
+      }
+    }
+  }
+}
+
+proc clock_limits {} {
+  foreach clock [all_clocks] {
+    if {![dict exists $::clock_limits [get_name $clock]]} {
+      utl::error FLW 62 "the constraints set no clock-path transition limit on [get_name $clock]"
+    }
+  }
+  return $::clock_limits
+}
+
+# pins of the trees over their clock's limit, as the timer estimates them
+proc report_clock_slew {} {
+  set limits [clock_limits]
+  set over 0
+  set worst {0 ""}
+  foreach pin [get_pins -hierarchical *] {
+    foreach clock [get_property $pin clocks] {
+      set slew [get_property $pin slew_max]
+      if {$slew > [dict get $limits [get_name $clock]]} {
+        incr over
+      }
+      if {$slew > [lindex $worst 0]} {
+        set worst [list $slew [get_full_name $pin]]
+      }
+    }
+  }
+  puts [format "clock slew: %d pins over their clock's limit, slowest %s at %.1f ps" $over [lindex $worst 1] [lindex $worst 0]]
+}
+
 # a constraint that matches nothing stops the stage
 proc read_constraints {{sdc ""}} {
   if {$sdc eq ""} {

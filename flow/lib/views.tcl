@@ -1,5 +1,7 @@
 source [file join [file dirname [info script]] flow.tcl]
 source $flow_root/lib/backend.tcl
+source $flow_root/lib/view_arcs.tcl
+suppress_message STA 1010
 
 # one view a session: VIEW is lef, netlist, spef or liberty (with CORNER)
 set view $::env(VIEW)
@@ -38,16 +40,28 @@ switch $view {
     report_corners final
   }
   liberty {
-    # The views constraints leave the driving cell off the clock ports, which
-    # the model would count into every arc; one corner a session keeps each
-    # view's own clock-to-output delays.
+    # one corner a session keeps each view's own clock-to-output delays
     set corner $::env(CORNER)
     set ::clock_tree_built 1
     read_views [list $corner] 0
     read_db $build/final.odb
     read_sdc $views_sdc
     read_spef $build/$top.$corner.spef
-    write_timing_model -library_name ${top}_$corner -cell_name $top $build/$top.$corner.lib.part
+    set model $build/$top.$corner.model.lib
+    write_timing_model -library_name ${top}_$corner -cell_name $top $model
+
+    # write_timing_model sets the constraints' derates aside, so the view's
+    # arcs are measured again here with them and folded into the view
+    set arcs [exec python3 $flow_root/lib/view_arcs.py arcs $model]
+    write_view_arcs [split $arcs "\t\n"] $build/$top.$corner.arcs.tsv [clock_limits] $view_input_transition_ps
+    set clock_transitions {}
+    dict for {clock limit} [clock_limits] {
+      foreach source [get_property [get_clocks $clock] sources] {
+        lappend clock_transitions --clock-transition [get_full_name $source]=$limit
+      }
+    }
+    puts [exec python3 $flow_root/lib/view_arcs.py fold $model $build/$top.$corner.arcs.tsv $build/$top.$corner.lib.part \
+      --output-load $view_output_load_ff --data-transition $view_input_transition_ps {*}$clock_transitions]
     file rename -force $build/$top.$corner.lib.part $build/$top.$corner.lib
   }
   default {

@@ -1,29 +1,24 @@
 import argparse
-import re
 
 import common
-
-LIMIT_COMMAND = re.compile(r"^\s*set_max_transition\b.*-clock_path", re.M)
 
 
 def check(results, arguments):
     modes = common.pairs(arguments.mode, "mode") if arguments.mode else None
     design = common.Design(arguments)
     modes = modes or {mode: common.ROOT / "constraints" / f"{design.top}.{mode}.sdc" for mode in ("func", "shift")}
-    files = {path for sdc in modes.values() for path in common.sdc_files(common.existing(sdc, "constraints"))}
-    if not any(LIMIT_COMMAND.search(path.read_text()) for path in files):
-        print(f"CHECK clock_slew NONE nothing was limited: {', '.join(sorted(str(path.relative_to(common.ROOT)) for path in files))} "
-              "set no set_max_transition -clock_path")
-        raise SystemExit(0)
-
     for mode, sdc in modes.items():
+        common.existing(sdc, "constraints")
         for corner in design.corners:
             output = design.session("clock_slew.tcl", corner, sdc=sdc, log=common.SCRATCH / design.name / f"clock_slew-{mode}-{corner}.log")
             lines = [line.split("\t") for line in output.splitlines() if line.startswith("CLOCK_SLEW\t")]
             if not lines:
-                results.note(f"{mode} sets no clock-path slew limit")
-                continue
+                raise common.CannotRun(f"{sdc} creates no clock")
             for _, clock, limit, slew, pin, count, over in lines:
+                if limit == "none":
+                    results.note(f"{clock} in {mode} at {corner}: {count} pins, no set_max_transition -clock_path, slowest {pin}")
+                    results.item(f"{mode}/{corner}/{clock}", False, common.ps(float(slew)), "no-limit")
+                    continue
                 results.note(f"{clock} in {mode} at {corner}: {count} pins, {over} over the limit, slowest {pin}")
                 results.item(f"{mode}/{corner}/{clock}", float(slew) <= float(limit), common.ps(float(slew)), f"<={float(limit):g}ps")
 

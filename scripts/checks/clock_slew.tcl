@@ -20,33 +20,33 @@ proc set_max_transition {args} {
 
 source [file join [file dirname [info script]] session.tcl]
 
-# every pin that a limited clock reaches: buffers, gates, muxes and sinks
+# every pin that a clock reaches: buffers, gates, muxes and sinks
 set worst [dict create]
+set count [dict create]
+set over [dict create]
 foreach pin [get_pins -hierarchical *] {
   foreach clock [get_property $pin clocks] {
     set name [get_name $clock]
-    if {![dict exists $clock_slew_limits $name]} {
-      continue
-    }
     set slew [get_property $pin slew_max]
     dict incr count $name
     if {![dict exists $worst $name] || $slew > [lindex [dict get $worst $name] 0]} {
       dict set worst $name [list $slew [get_full_name $pin]]
     }
-    if {$slew > [dict get $clock_slew_limits $name]} {
+    if {[dict exists $clock_slew_limits $name] && $slew > [dict get $clock_slew_limits $name]} {
       dict incr over $name
     }
   }
 }
-foreach name [dict keys $clock_slew_limits] {
+
+# A clock without a limit is reported with the limit "none", which fails.
+foreach clock [all_clocks] {
+  set name [get_name $clock]
   if {![dict exists $worst $name]} {
-    error "the limited clock $name reaches no pin"
+    error "the clock $name reaches no pin"
   }
   lassign [dict get $worst $name] slew pin
-  set over_count [expr {[info exists over] && [dict exists $over $name] ? [dict get $over $name] : 0}]
-  puts "CLOCK_SLEW\t$name\t[dict get $clock_slew_limits $name]\t$slew\t$pin\t[dict get $count $name]\t$over_count"
-}
-if {[dict size $clock_slew_limits] == 0} {
-  puts "CLOCK_SLEW_NONE"
+  set limit [expr {[dict exists $clock_slew_limits $name] ? [dict get $clock_slew_limits $name] : "none"}]
+  set over_count [expr {[dict exists $over $name] ? [dict get $over $name] : 0}]
+  puts "CLOCK_SLEW\t$name\t$limit\t$slew\t$pin\t[dict get $count $name]\t$over_count"
 }
 puts "SESSION DONE"

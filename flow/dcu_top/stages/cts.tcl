@@ -55,6 +55,7 @@ foreach iterm [macro_clock_iterms] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_sink_cluster \
   -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -repair_clock_nets
+repair_clock_nets -max_wire_length $clock_wire_length_um
 
 # the capture clocks: each port's net straight to its partition's pin
 foreach port $capture_clock_ports {
@@ -103,15 +104,16 @@ proc repeater_chain {name input_net x0 y0 x1 y1} {
 }
 
 # A binary tree on one line: a buffer at the middle of its pins drives the
-# buffers of the lower and the upper half, and a buffer drives two pins at
-# most. Halves of equal count are equally far from their middle, so every pin
+# buffers of the lower and the upper half, and a buffer drives one pin, since
+# a pair of partition pins a partition pitch apart slowed the edge past the
+# clock-path limit. Halves of equal count are equally far from their middle, so every pin
 # is reached alike. A macro pin gets a buffer of its own beside it, which
 # the schedule delays.
 proc spine {name input_net iterms x} {
-  global spine_buffer spine_pin_buffer macro_clock_pins
+  global spine_buffer spine_pin_buffer macro_clock_pins spine_repeater_um
   set iterms [lsort -integer -command {apply {{a b} {expr {[lindex [iterm_centre $a] 1] - [lindex [iterm_centre $b] 1]}}}} $iterms]
   set net [clock_buffer $name $spine_buffer $x [mean_y $iterms] $input_net]
-  if {[llength $iterms] <= 2} {
+  if {[llength $iterms] <= 1} {
     foreach iterm $iterms {
       if {[dict exists $macro_clock_pins [[[$iterm getInst] getMaster] getName]]} {
         lassign [iterm_centre $iterm] pin_x pin_y
@@ -127,8 +129,23 @@ proc spine {name input_net iterms x} {
     return
   }
   set half [expr {[llength $iterms] / 2}]
-  spine ${name}_0 $net [lrange $iterms 0 [expr {$half - 1}]] $x
-  spine ${name}_1 $net [lrange $iterms $half end] $x
+  set lower [lrange $iterms 0 [expr {$half - 1}]]
+  set upper [lrange $iterms $half end]
+  set y [mean_y $iterms]
+  set length [expr {max(abs([mean_y $lower] - $y), abs([mean_y $upper] - $y))}]
+  set stages [expr {int(ceil($length / double([dbu $spine_repeater_um])))}]
+  spine ${name}_0 [spine_feed ${name}_0_feed $net $x $y [mean_y $lower] $stages] $lower $x
+  spine ${name}_1 [spine_feed ${name}_1_feed $net $x $y [mean_y $upper] $stages] $upper $x
+}
+
+# Both halves get as many repeaters, so that they stay alike; the last
+# net of the chain from y0 toward y1
+proc spine_feed {name net x y0 y1 stages} {
+  global spine_buffer
+  for {set index 1} {$index < $stages} {incr index} {
+    set net [clock_buffer ${name}_$index $spine_buffer $x [expr {$y0 + ($y1 - $y0) * $index / $stages}] $net]
+  }
+  return $net
 }
 
 # the mean y of pins
@@ -269,5 +286,6 @@ estimate_parasitics -placement
 report_clock_latency_summary
 read_constraints
 estimate_parasitics -placement
+report_clock_slew
 record_stage 8_cts
 save_stage 8_cts

@@ -1,7 +1,6 @@
 # margins and clock-to-output delays of a view's arcs, as write_timing_model
 # measures them: from an input delay of 0 at the pin alone, or an output delay
-# of 0 at the pin alone, on the clock of the arc's related pin. An output is
-# measured under the load that the view's delay is fitted at.
+# of 0 at the pin alone, on the clock of the arc's related pin
 
 proc port_clock {port_name} {
   foreach clock [all_clocks] {
@@ -100,7 +99,6 @@ proc measure_arcs {arcs} {
     set clock [port_clock $clock_port]
     set ports [get_ports $pins]
     set_output_delay 0 -clock $clock $ports
-    set_load $::view_output_load_ff $ports
     foreach bound {max min} sign {-1 1} {
       set ends [find_timing_paths -rise_from $clock -to $ports -path_delay $bound -group_path_count 20 -endpoint_path_count 1]
       set offset [slack_offset $ends [list end "expr {-($sign) * \[\$end data_arrival_time\]}"]]
@@ -113,7 +111,6 @@ proc measure_arcs {arcs} {
       }
     }
     unset_output_delay -clock $clock $ports
-    set_load 0 $ports
   }
   return $values
 }

@@ -47,11 +47,24 @@ switch $view {
     read_db $build/final.odb
     read_sdc $views_sdc
     read_spef $build/$top.$corner.spef
-    set model $build/$top.$corner.model.lib
-    write_timing_model -library_name ${top}_$corner -cell_name $top $model
+    write_timing_model -library_name ${top}_$corner -cell_name $top $build/$top.$corner.model.lib
 
     # write_timing_model sets the constraints' derates aside, so the view's
-    # arcs are measured again here with them and folded into the view
+    # arcs are measured again with them and folded into the view. That runs in
+    # a session of its own, since a load set after write_timing_model reached
+    # no delay.
+    set ::env(VIEW) arcs
+    exec >@ stdout 2>@ stderr openroad -no_init -no_splash -exit [info script]
+  }
+  arcs {
+    set corner $::env(CORNER)
+    set ::clock_tree_built 1
+    read_views [list $corner] 0
+    read_db $build/final.odb
+    read_sdc $views_sdc
+    read_spef $build/$top.$corner.spef
+    set_load $view_output_load_ff [all_outputs]
+    set model $build/$top.$corner.model.lib
     set arcs [exec python3 $flow_root/lib/view_arcs.py arcs $model]
     write_view_arcs [split $arcs "\t\n"] $build/$top.$corner.arcs.tsv [clock_limits] $view_input_transition_ps
     set clock_transitions {}

@@ -76,17 +76,11 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 
-# The partitions' timing views carry the partition's own derates, so their
-# arcs take none here. Flat timing reads the partitions' netlists instead.
-set partition_views [get_lib_cells -quiet */dcu_channel]
-if {[llength $partition_views] > 0} {
-  set_timing_derate -cell_delay -early 1.0 $partition_views
-  set_timing_derate -cell_delay -late 1.0 $partition_views
-}
-
-# Timed flat, with the partitions' netlists, the partitions' own capture
-# clock crossings and macro derates apply as their constraints give them.
-if {[llength $partition_views] == 0 && [llength [get_cells -quiet -hierarchical -filter "ref_name == dcu_channel"]] > 0} {
+# Timed flat, with the partitions' netlists in place of their timing views,
+# the partitions' own capture clock crossings and macro derates apply as
+# their constraints give them.
+set partitions [get_cells -quiet -hierarchical -filter "ref_name == dcu_channel"]
+if {[llength $partitions] > 0 && [llength [get_cells -quiet [get_full_name [lindex $partitions 0]]/*]] > 0} {
   foreach capture_clock $capture_clocks {
     foreach {launch latch} [list $capture_clock core_clk core_clk $capture_clock] {
       set_max_delay -ignore_clock_latency $core_period -from [get_clocks $launch] -to [get_clocks $latch]

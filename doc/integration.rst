@@ -143,10 +143,12 @@ data pin. A parent must meet them, and the sign-off slew check holds it to
 them. The clock-to-output tables are fitted to the measured delay at 10 fF,
 the output load of the constraints.
 
-A view already carries its level's derates, so the parent must not derate
-it again: ``dcu_top.sdc`` sets a cell derate of 1.0 on the partition's views,
-and chip integration must do the same for ``dcu_top``. The top's own views
-are written from the top timed with the partition's views.
+The parent derates a view's arcs by the level's own global factors (0.95
+early and 1.05 late, which the sign-off command asks of every cell), so each
+clock-to-output table holds the measured delay divided by that factor, and
+the parent's derate gives back the derated delay. Check arcs take no derate.
+Chip integration must derate ``dcu_top`` by the same factors. The top's own
+views are written from the top timed with the partition's views.
 
 The views check of ``make signoff`` (``scripts/checks/views.py``) compares the
 views with the routed design in both modes at SS and FF. For the partition it

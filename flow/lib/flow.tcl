@@ -80,7 +80,7 @@ if {[info commands set_max_delay_as_read] eq ""} {
 proc clock_limits {} {
   foreach clock [all_clocks] {
     if {![dict exists $::clock_limits [get_name $clock]]} {
-      utl::error FLW 62 "the constraints set no clock-path transition limit on [get_name $clock]"
+      utl::error FLW 90 "the constraints set no clock-path transition limit on [get_name $clock]"
     }
   }
   return $::clock_limits

@@ -132,15 +132,17 @@ def fold(arguments):
             edits[first] = (last, text)
         else:
             # The model's table leaves the pin's own wire out of the load, so
-            # each table is moved to meet the measured delay at the fitted load.
+            # each table is moved to meet the measured delay at the fitted
+            # load. The parent derates the arcs by the level's own factors, so
+            # the tables hold the measured delays divided by them.
             late = "".join(block)
             early = late
             for edge, table in (("rise", "cell_rise"), ("fall", "cell_fall")):
                 maximum, _ = lookup(measured, ("output", pin, clock, "max", edge))
                 minimum, _ = lookup(measured, ("output", pin, clock, "min", edge))
                 fitted = at_load(late, table, arguments.output_load)
-                late = replace_values([late], table, lambda value, shift=maximum - fitted: value + shift)
-                early = replace_values([early], table, lambda value, shift=minimum - fitted: value + shift)
+                late = replace_values([late], table, lambda value, shift=maximum / arguments.late_derate - fitted: value + shift)
+                early = replace_values([early], table, lambda value, shift=minimum / arguments.early_derate - fitted: value + shift)
             # STA merges timing groups that it finds equal, so the early one
             # is told apart by an SDF condition of its own
             early = re.sub(r"(timing_type\s*:\s*\w+\s*;\n)", r'\1        sdf_cond : "early";\n', early, count=1)
@@ -185,6 +187,8 @@ command = commands.add_parser("fold", help="write the view with the measured der
 command.add_argument("view")
 command.add_argument("measured")
 command.add_argument("out")
+command.add_argument("--early-derate", required=True, type=float, help="the parent's early cell derate")
+command.add_argument("--late-derate", required=True, type=float, help="the parent's late cell derate")
 command.add_argument("--output-load", required=True, type=float, help="the load that the outputs were measured at, fF")
 command.add_argument("--data-transition", required=True, help="the input transition limit of the data pins, ps")
 command.add_argument("--clock-transition", action="append", default=[], metavar="PORT=PS",

@@ -10,7 +10,7 @@ proc port_clock {port_name} {
       }
     }
   }
-  utl::error FLW 60 "no clock on port $port_name"
+  utl::error FLW 93 "no clock on port $port_name"
 }
 
 # the margin of a check that a path from a port ends on; under set_max_delay
@@ -40,7 +40,7 @@ proc slack_offset {ends quantity} {
   }
   set offsets [lsort -real $offsets]
   if {[lindex $offsets end] - [lindex $offsets 0] > 1e-14} {
-    utl::error FLW 63 "the slack offsets of one clock spread over [sta::time_sta_ui [expr {[lindex $offsets end] - [lindex $offsets 0]}]] ps"
+    utl::error FLW 91 "the slack offsets of one clock spread over [sta::time_sta_ui [expr {[lindex $offsets end] - [lindex $offsets 0]}]] ps"
   }
   return [lindex $offsets 0]
 }
@@ -167,7 +167,7 @@ proc write_view_arcs {arcs file clock_limits data_limit} {
       continue
     }
     if {$raw_value eq "" || "" in $values} {
-      utl::error FLW 61 "[join $key] has a path only under some of the derates and slews"
+      utl::error FLW 94 "[join $key] has a path only under some of the derates and slews"
     }
     if {[lindex $key 3] eq "min"} {
       set worst [tcl::mathfunc::min {*}$values]

@@ -73,8 +73,15 @@ switch $view {
         lappend clock_transitions --clock-transition [get_full_name $source]=$limit
       }
     }
+    # the parent derates the view's arcs by the level's own global factors
+    set sdc [file join [file dirname $::env(SDC)] $top.sdc]
+    set text [read [set file [open $sdc]]][close $file]
+    if {![regexp {\nset_timing_derate -early ([\d.]+)\n} $text -> early] || ![regexp {\nset_timing_derate -late ([\d.]+)\n} $text -> late]} {
+      utl::error FLW 92 "$sdc sets no global early and late derates"
+    }
     puts [exec python3 $flow_root/lib/view_arcs.py fold $model $build/$top.$corner.arcs.tsv $build/$top.$corner.lib.part \
-      --output-load $view_output_load_ff --data-transition $view_input_transition_ps {*}$clock_transitions]
+      --early-derate $early --late-derate $late --output-load $view_output_load_ff \
+      --data-transition $view_input_transition_ps {*}$clock_transitions]
     file rename -force $build/$top.$corner.lib.part $build/$top.$corner.lib
   }
   default {

@@ -289,6 +289,17 @@ def output_load(design):
     raise common.CannotRun(f"{design.sdc} sets no load on all outputs")
 
 
+def global_derates(design):
+    """the early and late cell derates that a parent applies to the view's arcs, the level's own"""
+    for path in common.sdc_files(design.sdc):
+        text = path.read_text()
+        early = re.search(r"^set_timing_derate -early ([\d.]+)$", text, re.M)
+        late = re.search(r"^set_timing_derate -late ([\d.]+)$", text, re.M)
+        if early and late:
+            return float(early[1]), float(late[1])
+    raise common.CannotRun(f"{design.sdc} sets no global early and late derates")
+
+
 def top_views(results, arguments, design, views):
     jobs = {}
     for mode in arguments.modes:
@@ -333,7 +344,7 @@ def top_views(results, arguments, design, views):
                 if values is None:
                     short[min_max].append((math.inf, f"{port} {transition} from {clock}: no arc on the view, design {arrival:.1f} ps"))
                     continue
-                value = min(values) if min_max == "min" else max(values)
+                value = min(values) * arguments.derates[0] if min_max == "min" else max(values) * arguments.derates[1]
                 excess = value - arrival if min_max == "min" else arrival - value
                 if excess > TOLERANCE_PS:
                     short[min_max].append((excess, f"{port} {transition} from {clock}: view {min_max} {value:.1f} ps, "
@@ -367,8 +378,10 @@ def check(results, arguments):
             design.sdc = common.existing(common.ROOT / "constraints" / f"{design.top}.views.sdc", "constraints")
         load = output_load(design)
         arguments.load = load
+        arguments.derates = global_derates(design)
         views = {corner: View(given[corner], load) for corner in design.corners}
-        results.note(f"the top's view is read, and its ports are timed, at the {load:g} fF output load of the constraints")
+        results.note(f"the top's view is read, and its ports are timed, at the {load:g} fF output load of the constraints, "
+                     f"its clock-to-output arcs derated by {arguments.derates[0]:g} and {arguments.derates[1]:g} as a parent derates them")
         top_views(results, arguments, design, views)
 
 

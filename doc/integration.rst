@@ -155,8 +155,40 @@ views with the routed design in both modes at SS and FF. For the partition it
 compares the worst slack through every input and output pin of each of the
 four copies, timed through the views and flat; for the top it compares each
 arc with the same measurement on the flat design from the top's ports. It
-fails on any pin at which a view is optimistic by more than 0.5 ps. The
-figures of the release build are in its run record.
+fails on any pin at which a view is optimistic by more than 0.5 ps.
+
+Run on the routed design of run ``top-1.1`` (release 1.1), with views written
+from it by the generator of commit ``b7c1c0a``, the check gave the figures
+below, in ``func`` (``shift`` gave the same but for fewer pins). Pessimism is
+the view's margin over the design's, as a median over the pins or arcs
+compared and at the largest.
+
+=========  ======  ==========================  ===========  ==========  =========
+Level      Corner  Comparison                  Compared     Pessimism,  Optimistic
+                                                            median and  pins or
+                                                            largest     arcs
+=========  ======  ==========================  ===========  ==========  =========
+partition  SS      setup, slack through pin    1,012 pins   21.2, 67.4  12
+partition  SS      hold, slack through pin     1,000 pins   11.6, 88.0  20
+partition  FF      setup, slack through pin    1,012 pins   14.5, 40.6  4
+partition  FF      hold, slack through pin     1,000 pins   7.9, 55.6   30
+top        SS      setup check                 702 arcs     34.4, 57.4  0
+top        SS      hold check                  702 arcs     20.0, 62.7  0
+top        SS      clock to output, min / max  184 arcs     0.0 / 21.2  0
+top        FF      setup check                 702 arcs     21.4, 40.4  0
+top        FF      hold check                  702 arcs     10.7, 39.1  0
+top        FF      clock to output, min / max  184 arcs     0.0 / 13.1  0
+=========  ======  ==========================  ===========  ==========  =========
+
+The partition's views are optimistic at a few pins of that design, which was
+built before the views' slew limits existed. The setup misses (up to 15.1 ps
+at SS) are at inputs whose slew at the top exceeds the 100 ps limit
+(``u_channel3/ctl_start`` sees 187 ps) and at a few outputs with long top
+wires (``exp_req``, up to 11.7 ps at FF). The hold misses (up to 3.9 ps) are
+at ``rdo_data`` outputs of channels 2 and 3, whose top loads lie far above the
+10 fF at which the clock-to-output tables are fitted. A fit between 10 and
+40 fF removed the hold misses on the same design in a trial; it is not in the
+flow. The figures of the release build are in its run record.
 
 Clocks and resets
 -----------------

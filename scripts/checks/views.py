@@ -317,6 +317,7 @@ def top_views(results, arguments, design, views):
             output = outputs[mode, corner]
             short = {"setup": [], "hold": [], "min": [], "max": []}
             counts = {kind: 0 for kind in short}
+            pessimism = {kind: [] for kind in short}
             for clock, check, low, high, ends in lines(output, "OFFSET", 5, where):
                 if number(high, where) - number(low, where) > 0.01:
                     raise common.CannotRun(f"{where}: the {check} paths from the ports to {clock} give slack offsets "
@@ -328,6 +329,8 @@ def top_views(results, arguments, design, views):
                 counts[check] += 1
                 values = view.checks.get((port, clock, check, transition))
                 value = max(values) if values else -math.inf
+                if values:
+                    pessimism[check].append(value - margin)
                 if value < margin - TOLERANCE_PS:
                     short[check].append((margin - value, f"{port} {transition} to {clock}: view "
                                          f"{'none' if values is None else f'{value:.1f} ps'}, design {margin:.1f} ps"))
@@ -346,6 +349,7 @@ def top_views(results, arguments, design, views):
                     continue
                 value = min(values) * arguments.derates[0] if min_max == "min" else max(values) * arguments.derates[1]
                 excess = value - arrival if min_max == "min" else arrival - value
+                pessimism[min_max].append(-excess)
                 if excess > TOLERANCE_PS:
                     short[min_max].append((excess, f"{port} {transition} from {clock}: view {min_max} {value:.1f} ps, "
                                            f"design {arrival:.1f} ps (from {startpoint})"))
@@ -353,7 +357,9 @@ def top_views(results, arguments, design, views):
                 if counts[kind] == 0:
                     raise common.CannotRun(f"{where}: no {label} was measured")
                 found = sorted(short[kind], reverse=True)
-                results.note(f"dcu_top {label} in {mode} at {corner}: {counts[kind]} compared, {len(found)} optimistic")
+                spread = (f", pessimism median {statistics.median(pessimism[kind]):.1f} ps, largest {max(pessimism[kind]):.1f} ps"
+                          if pessimism[kind] else "")
+                results.note(f"dcu_top {label} in {mode} at {corner}: {counts[kind]} compared, {len(found)} optimistic{spread}")
                 for excess, text in found[:arguments.show]:
                     results.note(f"  {text}")
                 worst = found[0][0] if found else 0.0

@@ -12,15 +12,22 @@ ring. It is built in the ASAP7 kit in two levels: the hardened partition
 
 ![dcu_top routed](runs/dcu_top_routed_small.png)
 
-Both levels are signed off, with every own check passing: one build from an
-empty `build`, signed off by `make signoff`, gave SIGNOFF PASS for
-`dcu_channel` (run `channel-1.0`) and for `dcu_top` (run `top-1.1`), and
-25 of 25 sign-off and own-check steps passed (`runs/release_1_1.rst`).
-Release 1.1 is commit `24c36a5`, at which `signoff run --release` gave
-`SIGNOFF PASS dcu_channel: 29 passed` and `SIGNOFF PASS dcu_top: 30 passed`.
-Release 1.0 (commit `2d714a8`, `runs/release_1_0.rst`) missed flat hold by
-4.8 ps; release 1.1 closes it. Figures below name the run that made them; the
-runs are in `runs/runs.csv`, with records beside it.
+Release 1.1 (commit `24c36a5`) is the last signed-off release. One build
+from an empty `build`, signed off by `make signoff`, gave SIGNOFF PASS for
+`dcu_channel` (run `channel-1.0`) and for `dcu_top` (run `top-1.1`), 25 of
+25 sign-off and own-check steps passed (`runs/release_1_1.rst`), and
+`signoff run --release` gave `SIGNOFF PASS dcu_channel: 29 passed` and
+`SIGNOFF PASS dcu_top: 30 passed`.
+
+The commits since prepare release 1.2 (`runs/release_1_2.rst`): timing views
+that carry the levels' derates and state the slews they hold for, checked
+against the routed design by a new own check; an 80 ps clock-path transition
+limit on every clock, which the top's tree is built to meet; and a clock
+stage whose order no longer follows heap addresses. Their build from an empty
+folder at commit `b7c1c0a` had not finished when this was written, so the
+flow on `main` is not yet signed off. Figures below are release 1.1's and
+name the run that made them; the runs are in `runs/runs.csv`, with records
+beside it.
 
 ## Targets and results
 
@@ -53,6 +60,8 @@ at `bff6f44` (`runs/release_1_1.rst` gives each stage's commit).
 | DRC, routing markers | none beyond a stock block's | 0 markers at both levels; drc and lvs pass | both runs |
 | Power at the workload | reported | partition 57.2 mW, top 269.6 mW | both runs |
 | Partition cells | 25,000 planned, 50,000 limit | 18,858 synthesized, 24,076 routed | `channel-1.0` |
+| Top's own logic cells (sign-off's `logic_cells`) | 11,000 estimated | 4,878 | `top-1.1` |
+| Block's logic cells, all levels (sign-off's `all_levels_cells`) | 111,000 estimated | 75,258 | `top-1.1` |
 | Build time, empty build to GDS, 8 threads | reported | partition 120 min (detailed routing 95), top 86 min in `top-1.0` (detailed routing 30, ECO 29); `top-1.1` from repair 93 min (ECO 49, two rounds) | both runs |
 | Sign-off with the release bars (`--release`) | SIGNOFF PASS | partition SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks | commit `24c36a5` |
 | CI (`bash .ci/run`) | about 20 minutes | 8.8 minutes, 10 passed, 0 failed | clean clone of commit `24c36a5`, empty HOME |
@@ -63,17 +72,27 @@ and is an estimate, and so do the drop and power figures.
 
 ## Status
 
-Signed off: both levels. Closed besides: the
-specification and interface documents, the Python reference model, the RTL of
-both levels (frozen, with one change since for a failing test: see the
-specification, section RTL freeze), the bench with coverage and mutants above
-their bars, the FIFO pointer-code test, the constraints of both modes, the
-flow of both levels from RTL to GDS with a scripted ECO stage on the routed
-database, the hand-off views (`make handoff`) and CI.
+Signed off, as release 1.1: both levels. Closed besides: the specification
+and interface documents, the Python reference model, the RTL of both levels
+(frozen, with one change since for a failing test: see the specification,
+section RTL freeze), the bench with coverage and mutants above their bars,
+the FIFO pointer-code test, the constraints of both modes, the flow of both
+levels from RTL to GDS with a scripted ECO stage on the routed database, the
+hand-off views (`make handoff`) and CI.
 
-Open (each in `signoff/pending`):
+Open:
 
-- Mutant survivors above the bars, each with its reason.
+- Mutant survivors above the bars, each with its reason (`signoff/pending`).
+- Release 1.2: its build at `b7c1c0a` had reached the partition's ECO stage,
+  which was slow to route one hold buffer; no verdict yet.
+- The partition's new views are optimistic at a few pins of release 1.1's
+  routed design (hold by up to 3.9 ps at `rdo_data` outputs whose top load
+  exceeds the fitted 10 fF, setup by up to 15.1 ps at pins whose top slew
+  exceeds the views' limits); the top's views pass. See the integration
+  notes, section Timing views.
+- The routed clock slew of the new trees, and the repeat of the partition's
+  ECO and final stages and of the top's stages, are not yet measured. The
+  partition's stages from the clock tree to detailed routing repeat exactly.
 
 `signoff` runs with `--record` wrote `runs/signoff.csv`.
 
@@ -88,7 +107,7 @@ Open (each in `signoff/pending`):
 | `tests/` | model tests, FIFO pointer-code test and the own checks' tests; their inputs (broken constraints, schedules, patches and the scripts that make broken databases) in `tests/cases/` |
 | `constraints/` | SDC of both levels for the func and shift modes (and the flow's own mode) |
 | `flow/` | Tcl flow library (`flow/lib/`) and the per-level setup, floorplan, power, placement and clock files |
-| `scripts/` | floorplan check, the project's own sign-off scripts (`checks/`), the generators of the documents' tables (`report/`) and a probe of the partition views' hold gap (`probes/`) |
+| `scripts/` | floorplan check, the project's own sign-off scripts (`checks/`), the generators of the documents' tables and of the clock-path transition limit (`report/`), and probes of the partition views' hold gap and of stage repeatability (`probes/`) |
 | `signoff/` | sign-off configurations, the specification's limits and the open items |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table, run records and layout pictures |

@@ -38,11 +38,17 @@ ECO                        running   1 hold endpoint under the 6 ps target
 
 Global routing gave the figures of release 1.0 (24,075 cells, +13.3 ps,
 +9.6 ps); the partition's figures differ from there on, since its clock
-stage now orders the capture clock's pins by name. The ECO stage's detailed
-route of the partition, for the one buffer, kept 354 violations through its
-first two iterations, met a pin without an access point (DRT-1231 on
-``u_fifo.entry_data[1256]``), routed that net again and was in its second
-attempt after 50 minutes. Release 1.0's partition ECO had nothing to route.
+stage now orders the capture clock's pins by name. Release 1.0's partition
+ECO had nothing to route; this one added one hold buffer (0.8 um of
+displacement) and routed the partition again. Its detailed route found 354
+violations at once and kept them through two iterations (metal spacing, 130
+on M1 and 224 on M2, where the partition's signal routing has no M1 wire),
+stopped on a pin without an access point (DRT-1231 on
+``u_fifo.entry_data[1256]``), destroyed that net's wires as the ECO stage
+does, and started again with twice as many (715: 260 on M1, 448 on M2, and a
+few shorts). The cause was not found in this session. The repeat of the ECO
+stage by the probe went exactly the same way, figure for figure, so the
+stage repeats, failure included.
 
 Repeatability
 -------------

@@ -46,7 +46,10 @@ on M1 and 224 on M2, where the partition's signal routing has no M1 wire),
 stopped on a pin without an access point (DRT-1231 on
 ``u_fifo.entry_data[1256]``), destroyed that net's wires as the ECO stage
 does, and started again with twice as many (715: 260 on M1, 448 on M2, and a
-few shorts). The cause was not found in this session. The repeat of the ECO
+few shorts). A detailed route of the unchanged ``11_route`` database, loaded
+as the ECO stage loads it, reported 198 violations 40% into its first
+iteration, so the violations come from routing a finished database again,
+not from the buffer. The cause was not found in this session. The repeat of the ECO
 stage by the probe went exactly the same way, figure for figure, so the
 stage repeats, failure included.
 

@@ -155,3 +155,8 @@ Open
 - The routed clock slew of the new trees, and the repeat of the ECO and final
   stages and of the top's stages, were not measured.
 - Flat timing is checked in ``shift`` at FF only, not at SS.
+- The new cases of ``tests/run_checks_tests.py`` for the views check were
+  not run: their passing cases read the views in ``build``, which need a
+  build of the new flow. The views check was run by hand on release 1.1's
+  design, as above. The clock-slew cases passed (project's constraints pass,
+  a clock without a limit fails, a 50 ps limit fails).

@@ -46,7 +46,14 @@ on M1 and 224 on M2, where the partition's signal routing has no M1 wire),
 stopped on a pin without an access point (DRT-1231 on
 ``u_fifo.entry_data[1256]``), destroyed that net's wires as the ECO stage
 does, and started again with twice as many (715: 260 on M1, 448 on M2, and a
-few shorts). A detailed route of the unchanged ``11_route`` database, loaded
+few shorts), and after a second DRT-1231 (``u_fifo.entry_data[710]``) a
+third attempt started with 1,072. Each attempt in the one session adds about
+354 violations, the pattern of router state that a second
+``detailed_route`` in one session keeps (the ECO stage already runs each
+round in a session of its own for a crash of that kind, but retries
+DRT-1231 in the same session). The stage allows three attempts, so the
+build was expected to stop there. A detailed route of the unchanged
+``11_route`` database, loaded
 as the ECO stage loads it, reported 198 violations 40% into its first
 iteration, so the violations come from routing a finished database again,
 not from the buffer. The cause was not found in this session. The repeat of the ECO

@@ -52,7 +52,8 @@ third attempt started with 1,072. Each attempt in the one session adds about
 ``detailed_route`` in one session keeps (the ECO stage already runs each
 round in a session of its own for a crash of that kind, but retries
 DRT-1231 in the same session). The stage allows three attempts, so the
-build was expected to stop there. A detailed route of the unchanged
+build was expected to stop there; it was stopped at 00:29, in the third
+attempt. A detailed route of the unchanged
 ``11_route`` database, loaded
 as the ECO stage loads it, reported 198 violations 40% into its first
 iteration, so the violations come from routing a finished database again,

@@ -40,6 +40,8 @@ set extra_layer_rc {M8 8.4e-3 M9 8.9e-3}
 # the slew, and a 187 ps edge at a partition pin of run top-1.1 read 22 ps of
 # setup better through the view than flat.
 set view_input_transition_ps 100
-# clock-to-output delays are fitted at the load that the constraints give
-# every output
-set view_output_load_ff 10
+# Clock-to-output delays are fitted between the load that the constraints
+# give every output and four times that: a delay that follows the driver's
+# table drifted 3.9 ps from the design at a partition output's top load
+# (rdo_data of channel 3, run top-1.1) when fitted at one load.
+set view_output_loads_ff {10 40}

@@ -181,9 +181,14 @@ proc record_stage {stage} {
   puts "stage $stage: $cells cells, utilization [format %.1f [expr {100.0 * ($std_area + $macro_area) / $core_area}]]%, WNS [format %.1f $wns] ps, TNS [format %.1f $tns] ps"
 }
 
+# The tracks are made once, at the floorplan: make_tracks adds a copy of every
+# grid to those that the block already holds, and a routed partition that had
+# gathered nine copies over its stages was read with ten by its ECO.
 proc set_routing {} {
   global platform signal_layers clock_layers
-  source $platform/openRoad/make_tracks.tcl
+  if {[llength [[ord::get_db_block] getTrackGrids]] == 0} {
+    source $platform/openRoad/make_tracks.tcl
+  }
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_global_routing_layer_adjustment $signal_layers 0.25
 }

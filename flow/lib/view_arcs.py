@@ -138,11 +138,12 @@ def fold(arguments):
             late = "".join(block)
             early = late
             for edge, table in (("rise", "cell_rise"), ("fall", "cell_fall")):
-                maximum, _ = lookup(measured, ("output", pin, clock, "max", edge))
-                minimum, _ = lookup(measured, ("output", pin, clock, "min", edge))
-                fitted = at_load(late, table, arguments.output_load)
-                late = replace_values([late], table, lambda value, shift=maximum / arguments.late_derate - fitted: value + shift)
-                early = replace_values([early], table, lambda value, shift=minimum / arguments.early_derate - fitted: value + shift)
+                raised = max(lookup(measured, ("output", pin, clock, f"max@{load:g}", edge))[0] / arguments.late_derate
+                             - at_load(late, table, load) for load in arguments.output_loads)
+                lowered = min(lookup(measured, ("output", pin, clock, f"min@{load:g}", edge))[0] / arguments.early_derate
+                              - at_load(early, table, load) for load in arguments.output_loads)
+                late = replace_values([late], table, lambda value, shift=raised: value + shift)
+                early = replace_values([early], table, lambda value, shift=lowered: value + shift)
             # STA merges timing groups that it finds equal, so the early one
             # is told apart by an SDF condition of its own
             early = re.sub(r"(timing_type\s*:\s*\w+\s*;\n)", r'\1        sdf_cond : "early";\n', early, count=1)
@@ -189,7 +190,7 @@ command.add_argument("measured")
 command.add_argument("out")
 command.add_argument("--early-derate", required=True, type=float, help="the parent's early cell derate")
 command.add_argument("--late-derate", required=True, type=float, help="the parent's late cell derate")
-command.add_argument("--output-load", required=True, type=float, help="the load that the outputs were measured at, fF")
+command.add_argument("--output-loads", required=True, type=float, nargs="+", help="the loads that the outputs were measured at, fF")
 command.add_argument("--data-transition", required=True, help="the input transition limit of the data pins, ps")
 command.add_argument("--clock-transition", action="append", default=[], metavar="PORT=PS",
                      help="the input transition limit of a clock port")

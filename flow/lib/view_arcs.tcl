@@ -1,6 +1,7 @@
 # margins and clock-to-output delays of a view's arcs, as write_timing_model
 # measures them: from an input delay of 0 at the pin alone, or an output delay
-# of 0 at the pin alone, on the clock of the arc's related pin
+# of 0 at the pin alone, on the clock of the arc's related pin. Outputs are
+# measured at two loads, between which the view's delays are fitted.
 
 proc port_clock {port_name} {
   foreach clock [all_clocks] {
@@ -99,14 +100,17 @@ proc measure_arcs {arcs} {
     set clock [port_clock $clock_port]
     set ports [get_ports $pins]
     set_output_delay 0 -clock $clock $ports
-    foreach bound {max min} sign {-1 1} {
-      set ends [find_timing_paths -rise_from $clock -to $ports -path_delay $bound -group_path_count 20 -endpoint_path_count 1]
-      set offset [slack_offset $ends [list end "expr {-($sign) * \[\$end data_arrival_time\]}"]]
-      foreach pin $pins {
-        foreach edge {rise fall} {
-          set slack [port_slack [get_ports $pin] $bound $edge]
-          dict set values [list output $pin $clock_port $bound $edge] \
-            [expr {$slack eq "" || $offset eq "" ? "" : $sign * ($slack - $offset)}]
+    foreach load $::view_output_loads_ff {
+      set_load $load $ports
+      foreach bound {max min} sign {-1 1} {
+        set ends [find_timing_paths -rise_from $clock -to $ports -path_delay $bound -group_path_count 20 -endpoint_path_count 1]
+        set offset [slack_offset $ends [list end "expr {-($sign) * \[\$end data_arrival_time\]}"]]
+        foreach pin $pins {
+          foreach edge {rise fall} {
+            set slack [port_slack [get_ports $pin] $bound $edge]
+            dict set values [list output $pin $clock_port $bound@$load $edge] \
+              [expr {$slack eq "" || $offset eq "" ? "" : $sign * ($slack - $offset)}]
+          }
         }
       }
     }
@@ -169,7 +173,7 @@ proc write_view_arcs {arcs file clock_limits data_limit} {
     if {$raw_value eq "" || "" in $values} {
       utl::error FLW 94 "[join $key] has a path only under some of the derates and slews"
     }
-    if {[lindex $key 3] eq "min"} {
+    if {[string match min* [lindex $key 3]]} {
       set worst [tcl::mathfunc::min {*}$values]
     } else {
       set worst [tcl::mathfunc::max {*}$values]

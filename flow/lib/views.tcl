@@ -63,7 +63,6 @@ switch $view {
     read_db $build/final.odb
     read_sdc $views_sdc
     read_spef $build/$top.$corner.spef
-    set_load $view_output_load_ff [all_outputs]
     set model $build/$top.$corner.model.lib
     set arcs [exec python3 $flow_root/lib/view_arcs.py arcs $model]
     write_view_arcs [split $arcs "\t\n"] $build/$top.$corner.arcs.tsv [clock_limits] $view_input_transition_ps
@@ -80,7 +79,7 @@ switch $view {
       utl::error FLW 92 "$sdc sets no global early and late derates"
     }
     puts [exec python3 $flow_root/lib/view_arcs.py fold $model $build/$top.$corner.arcs.tsv $build/$top.$corner.lib.part \
-      --early-derate $early --late-derate $late --output-load $view_output_load_ff \
+      --early-derate $early --late-derate $late --output-loads {*}$view_output_loads_ff \
       --data-transition $view_input_transition_ps {*}$clock_transitions]
     file rename -force $build/$top.$corner.lib.part $build/$top.$corner.lib
   }

@@ -177,6 +177,94 @@ if {$round == 1} {
 # above its margin.
 set hold_delay_cell BUFx2_ASAP7_75t_R
 set hold_delay_setup_ps 50
+# A flavour swap is timed on the extracted wires, which it keeps, so it needs
+# only a small allowance above the setup margin.
+set hold_flavor_setup_ps 5
+
+# A cell that takes a slower threshold flavour keeps its footprint, pins and
+# wires, so hold endpoints are first mended so, on the cells that drive their
+# paths, where setup allows. Only what is left gets delay cells, whose nets
+# must be routed again.
+proc slower_flavor {master} {
+  global dont_use_cells
+  if {![regexp {^(.*)_(SL|L)$} $master -> base flavor]} {
+    return ""
+  }
+  set name [expr {$flavor eq "SL" ? "${base}_L" : "${base}_R"}]
+  # the repair's dont-use list bars a kind of cell, not another flavour of
+  # one that the design already holds (a scan flop)
+  foreach pattern $dont_use_cells {
+    if {[string match $pattern $name] && ![string match $pattern $master]} {
+      return ""
+    }
+  }
+  return [lindex [get_lib_cells -quiet */$name] 0]
+}
+
+proc pin_slack {pin bound} {
+  set slack [get_property $pin slack_$bound]
+  return [expr {[string is double -strict $slack] ? $slack : 1e30}]
+}
+
+proc hold_by_flavor {target setup_floor} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -slack_max $target -group_path_count 1000000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+      lappend endpoints $pin
+    }
+  }
+  set swapped 0
+  set tried {}
+  foreach endpoint $endpoints {
+    while {[pin_slack $endpoint min] < $target} {
+      set candidate ""
+      set path [lindex [find_timing_paths -to $endpoint -path_delay min -group_path_count 1 -endpoint_path_count 1] 0]
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        if {![dict exists $tried $name] && [slower_flavor [get_property $cell ref_name]] ne ""} {
+          set candidate $cell
+          break
+        }
+      }
+      if {$candidate eq ""} {
+        break
+      }
+      dict set tried $name 1
+      set before [pin_slack $endpoint min]
+      set inputs {}
+      foreach pin [get_pins -of_objects $candidate -filter "direction == input"] {
+        dict set inputs [get_full_name $pin] [pin_slack $pin min]
+      }
+      set old [get_lib_cells */[get_property $candidate ref_name]]
+      replace_cell $candidate [slower_flavor [get_property $candidate ref_name]]
+      set keep [expr {[pin_slack $endpoint min] > $before}]
+      foreach pin [get_pins -of_objects $candidate] {
+        if {[pin_slack $pin max] < $setup_floor} {
+          set keep 0
+        }
+        if {[dict exists $inputs [get_full_name $pin]]
+            && [pin_slack $pin min] < min([dict get $inputs [get_full_name $pin]], $target)} {
+          set keep 0
+        }
+      }
+      if {$keep} {
+        puts [format "eco: %s takes %s for hold at %s (%.1f to %.1f ps)" $name [get_property $candidate ref_name] \
+          [get_full_name $endpoint] $before [pin_slack $endpoint min]]
+        incr swapped
+      } else {
+        replace_cell $candidate [lindex $old 0]
+      }
+    }
+  }
+  puts "eco: $swapped cells took a slower flavour for hold"
+  return $swapped
+}
 
 # A level's own clock settings, if it has them, are set again on the
 # extracted wires ahead of the first repair. Its delay cells split nets that
@@ -200,6 +288,7 @@ if {$clock_pending || ![eco_met $figures]} {
   # repair on the extracted parasitics
   repair_design
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+  hold_by_flavor $hold_target_ps [expr {$setup_margin + $hold_flavor_setup_ps}]
   repair_timing -hold -hold_margin $hold_target_ps -setup_margin $setup_margin
 
   # Hold repair can leave endpoints (RSZ-0064) where a buffer at the driver

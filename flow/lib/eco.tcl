@@ -3,6 +3,26 @@ source $flow_root/lib/backend.tcl
 source $flow_root/$::env(LEVEL)/place.tcl
 source $flow_root/$::env(LEVEL)/eco.tcl
 
+# the full route of a round, in a session of its own: the round's database
+# without signal wires in, routed from its guides out
+if {[info exists ::env(ECO_ROUTE_IN)]} {
+  read_db $::env(ECO_ROUTE_IN)
+  set_routing
+  detailed_route -output_drc $::env(ECO_ROUTE_REPORT).drc.rpt -drc_report_iter_step 5 -verbose 1
+  set markers [report_route_violations $::env(ECO_ROUTE_REPORT).drc.rpt]
+  if {$markers > 0} {
+    utl::error FLW 62 "$markers route markers after the ECO's full detailed route"
+  }
+  set antenna_nets [check_antennas -report_file $::env(ECO_ROUTE_REPORT).antenna.rpt]
+  if {$antenna_nets > 0} {
+    utl::error FLW 63 "$antenna_nets nets break the antenna rules after the ECO's full detailed route"
+  }
+  global_connect
+  write_db $::env(ECO_ROUTE_OUT).part
+  file rename -force $::env(ECO_ROUTE_OUT).part $::env(ECO_ROUTE_OUT)
+  exit
+}
+
 # Sign-off read the same hold as the flow's extraction at every register and
 # macro input of the routed top (run top-chain-end), so the ECO needs no
 # margin against sign-off there. It still aims a few ps above zero, for the
@@ -145,8 +165,12 @@ load_routing_stage $input_odb $eco_corners
 set_routing
 dont_use_flow_cells
 set block [ord::get_db_block]
-puts [format "eco: round %d of at most %d, hold target %.1f ps, setup margin %.1f ps, on %s" \
-  $round $eco_rounds $hold_target_ps $setup_margin [join $eco_corners " and "]]
+if {$round > $eco_rounds} {
+  puts "eco: the last round's full route, timed with no repair"
+} else {
+  puts [format "eco: round %d of at most %d, hold target %.1f ps, setup margin %.1f ps, on %s" \
+    $round $eco_rounds $hold_target_ps $setup_margin [join $eco_corners " and "]]
+}
 
 # parasitics before repair
 if {$round > 1} {
@@ -180,6 +204,8 @@ set hold_delay_setup_ps 50
 # A flavour swap is timed on the extracted wires, which it keeps, so it needs
 # only a small allowance above the setup margin.
 set hold_flavor_setup_ps 5
+# the top's incremental routes ended clean in four iterations
+set eco_route_iterations 5
 
 # A cell that takes a slower threshold flavour keeps its footprint, pins and
 # wires, so hold endpoints are first mended so, on the cells that drive their
@@ -275,7 +301,7 @@ set clock_pending [expr {[file exists $clock_script]
   && ($round == 1 || ([info exists ::env(ECO_CLOCK_AGAIN)] && $::env(ECO_CLOCK_AGAIN)))}]
 set clock_changes 0
 
-if {$clock_pending || ![eco_met $figures]} {
+if {$round <= $eco_rounds && ($clock_pending || ![eco_met $figures])} {
   set start [clock seconds]
   set cells [cell_snapshot]
   set terminals [net_terminals]
@@ -390,56 +416,53 @@ if {$clock_pending || ![eco_met $figures]} {
     }
     global_route -end_incremental -congestion_report_file $build/12_eco.round$round.congestion.rpt
 
-    # DRT-1231 can name pins on nets that the ECO left alone. Their wires go
-    # too, and the router runs again.
+    # A detailed route of a routed partition kept violations that it could
+    # not mend (354 on M1 and M2, with or without a change), and each retry of
+    # DRT-1231 in the same session added as many again. So the incremental
+    # route gets a few iterations, and if it ends with markers or on DRT-1231,
+    # every signal wire goes and a session of its own routes the whole block
+    # from the guides, as the route stage does.
     set drc_report $build/12_eco.round$round.drc.rpt
-    for {set attempt 1} {1} {incr attempt} {
-      set route_log $build/12_eco.round$round.route.log
-      set failed [catch {tee -file $route_log [list detailed_route -output_drc $drc_report \
-        -drc_report_iter_step 5 -verbose 1]} message]
-      if {!$failed} {
-        break
-      }
-      set file [open $route_log]
-      set pins [regexp -all -inline -line {Pin (\S+) does not have access point} [read $file]]
-      close $file
-      if {$message ne "DRT-1231" || $attempt == 3 || [llength $pins] == 0} {
-        error $message
-      }
-      foreach {line pin} $pins {
-        set split [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$split + 1}] end]]}]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-          utl::error FLW 61 "DRT-1231 names pin $pin, which the database does not hold"
-        }
-        set net [$iterm getNet]
-        puts "eco: $pin has no access point, so [$net getName] is routed again"
-        if {[$net getWire] ne "NULL"} {
+    set failed [catch {tee -file $build/12_eco.round$round.route.log [list detailed_route \
+      -output_drc $drc_report -drc_report_iter_step 1 -droute_end_iter $eco_route_iterations -verbose 1]} message]
+    if {$failed && $message ne "DRT-1231"} {
+      error $message
+    }
+    set markers [expr {$failed ? 0 : [report_route_violations $drc_report]}]
+    set rerouted [expr {$failed || $markers > 0}]
+    if {$rerouted} {
+      puts "eco: the incremental route ended [expr {$failed ? {on DRT-1231} : "with $markers markers"}], so every signal net is routed again"
+      foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
           odb::dbWire_destroy [$net getWire]
         }
       }
-    }
-    set markers [report_route_violations $drc_report]
-    if {$markers > 0} {
-      utl::error FLW 62 "$markers route markers after the ECO's detailed routing"
-    }
-    set antenna_nets [check_antennas -report_file $build/12_eco.round$round.antenna.rpt]
-    if {$antenna_nets > 0} {
-      utl::error FLW 63 "$antenna_nets nets break the antenna rules after the ECO's detailed routing"
+      write_db $build/12_eco.round$round.unrouted.odb
+      set ::env(ECO_ROUTE_IN) $build/12_eco.round$round.unrouted.odb
+      set ::env(ECO_ROUTE_OUT) $build/12_eco.round$round.odb
+      set ::env(ECO_ROUTE_REPORT) $build/12_eco.round$round.full
+      exec openroad -no_init -no_splash -exit $eco_script >@ stdout 2>@ stderr
+      unset ::env(ECO_ROUTE_IN) ::env(ECO_ROUTE_OUT) ::env(ECO_ROUTE_REPORT)
+      file delete $build/12_eco.round$round.unrouted.odb
+      set markers 0
+    } else {
+      set antenna_nets [check_antennas -report_file $build/12_eco.round$round.antenna.rpt]
+      if {$antenna_nets > 0} {
+        utl::error FLW 63 "$antenna_nets nets break the antenna rules after the ECO's detailed routing"
+      }
+      write_db $build/12_eco.round$round.odb
     }
     incr changed
 
     # parasitics of the new wiring
-    write_db $build/12_eco.round$round.odb
     read_extraction $build/12_eco.round$round.odb
     set figures [eco_figures]
     puts [format "stage 12_eco round %d: %s; %d cells added, %d resized, %d changed flavour, %d removed, %d nets routed again, %d markers, %d s" \
       $round [eco_summary $figures] $added $resized $swapped $removed [dict size $reroute] $markers \
       [expr {[clock seconds] - $start}]]
 
-    # the next round
-    if {$round < $eco_rounds && (($round == 1 && $clock_changes > 0) || ![eco_met $figures])} {
+    # the next round, or a session that holds the wires of the full route
+    if {$rerouted || ($round < $eco_rounds && (($round == 1 && $clock_changes > 0) || ![eco_met $figures]))} {
       set ::env(ECO_ROUND) [expr {$round + 1}]
       set ::env(ECO_CLOCK_AGAIN) [expr {$round == 1 && $clock_changes > 0}]
       exec openroad -no_init -no_splash -exit $eco_script >@ stdout 2>@ stderr

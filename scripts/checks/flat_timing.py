@@ -2,7 +2,7 @@ import argparse
 
 import common
 
-RUNS = [("func", "SS"), ("func", "FF"), ("shift", "FF")]
+RUNS = [("func", "SS"), ("func", "FF"), ("shift", "SS"), ("shift", "FF")]
 
 
 def check(results, arguments):

@@ -68,7 +68,7 @@ def read_measured(path):
     measured = {}
     for number, line in enumerate(open(path), 1):
         fields = line.rstrip("\n").split("\t")
-        if len(fields) != 7 or fields[0] not in ("check", "output"):
+        if len(fields) != 7 or fields[0] not in ("check", "output", "transition"):
             raise SystemExit(f"{path}:{number}: unparsed line {line.strip()!r}")
         kind, pin, clock, check, edge, derated, raw = fields
         measured[(kind, pin, clock, check, edge)] = (float(derated), None if raw == "-" else float(raw))
@@ -105,9 +105,52 @@ def at_load(text, table, load):
     return values[place - 1] + (values[place] - values[place - 1]) * (load - low) / (high - low)
 
 
+def table_values(text, table):
+    match = re.search(rf'{table}\([^)]*\)\s*\{{\s*index_1\("([^"]+)"\);\s*values\("([^"]+)"\)', text, re.S)
+    if not match:
+        raise SystemExit(f"no load-indexed {table} table: {text[:200]}")
+    return [float(value) for value in match.group(1).split(",")], [float(value) for value in match.group(2).split(",")]
+
+
+def fitted(text, table, points, hold_below):
+    """the table moved by the difference to measured (load, value) points,
+    which is interpolated between them and extended beyond them in a straight
+    line; below the first point it is held when hold_below is set"""
+    points = sorted((load, value - at_load(text, table, load)) for load, value in points)
+    index, values = table_values(text, table)
+    moved = []
+    for load, value in zip(index, values):
+        if load <= points[0][0] and hold_below:
+            moved.append(value + points[0][1])
+            continue
+        place = min(max(bisect.bisect_left([point[0] for point in points], load), 1), len(points) - 1)
+        (low, low_shift), (high, high_shift) = points[place - 1], points[place]
+        moved.append(value + low_shift + (high_shift - low_shift) * (load - low) / (high - low))
+    if "transition" in table and min(moved) <= 0:
+        raise SystemExit(f"the fitted {table} falls to {min(moved):.3f} ps: {text[:200]}")
+    match = re.search(rf'({table}\([^)]*\)\s*\{{\s*index_1\("[^"]+"\);\s*values\(")([^"]+)', text, re.S)
+    return text[:match.start(2)] + ",".join(f"{value:.5f}" for value in moved) + text[match.end(2):]
+
+
+def pin_capacitances(lines):
+    found = {}
+    pin = None
+    for line in lines:
+        match = re.match(r'\s*pin\("([^"]+)"\)\s*\{', line)
+        if match:
+            pin = match.group(1)
+        match = re.match(r"\s*capacitance\s*:\s*([-\d.eE+]+)\s*;", line)
+        if match and pin is not None and pin not in found:
+            found[pin] = float(match.group(1))
+    return found
+
+
 def fold(arguments):
     lines, arcs = read_arcs(arguments.view)
     measured = read_measured(arguments.measured)
+    capacitances = pin_capacitances(lines)
+    if len(set(arguments.output_loads)) < 2:
+        raise SystemExit("the outputs are fitted between two loads at least")
     worst_mismatch = 0.0
     compared = 0
     edits = {}
@@ -131,19 +174,28 @@ def fold(arguments):
                 text = replace_values([text], table, lambda value, derated=derated: derated)
             edits[first] = (last, text)
         else:
-            # The model's table leaves the pin's own wire out of the load, so
-            # each table is moved to meet the measured delay at the fitted
-            # load. The parent derates the arcs by the level's own factors, so
-            # the tables hold the measured delays divided by them.
-            late = "".join(block)
-            early = late
-            for edge, table in (("rise", "cell_rise"), ("fall", "cell_fall")):
-                raised = max(lookup(measured, ("output", pin, clock, f"max@{load:g}", edge))[0] / arguments.late_derate
-                             - at_load(late, table, load) for load in arguments.output_loads)
-                lowered = min(lookup(measured, ("output", pin, clock, f"min@{load:g}", edge))[0] / arguments.early_derate
-                              - at_load(early, table, load) for load in arguments.output_loads)
-                late = replace_values([late], table, lambda value, shift=raised: value + shift)
-                early = replace_values([early], table, lambda value, shift=lowered: value + shift)
+            # The model's tables hold the driving cell's delay and transition
+            # at the load, without the partition's wire to the pin, so both
+            # are fitted to the pin's measured values. The parent looks them
+            # up at its load plus the pin's own capacitance, and derates the
+            # delays by the level's own factors, so the delays are divided by
+            # them. Below the lowest load the late shift is held, as the wire
+            # adds less there.
+            if pin not in capacitances:
+                raise SystemExit(f"{arguments.view}: output {pin} states no capacitance")
+            tables = {}
+            for bound, derate in (("max", arguments.late_derate), ("min", arguments.early_derate)):
+                text = "".join(block)
+                for edge in ("rise", "fall"):
+                    loads = [load + capacitances[pin] for load in arguments.output_loads]
+                    delays = [lookup(measured, ("output", pin, clock, f"{bound}@{load:g}", edge))[0] / derate
+                              for load in arguments.output_loads]
+                    transitions = [lookup(measured, ("transition", pin, clock, f"{bound}@{load:g}", edge))[0]
+                                   for load in arguments.output_loads]
+                    text = fitted(text, f"cell_{edge}", zip(loads, delays), bound == "max")
+                    text = fitted(text, f"{edge}_transition", zip(loads, transitions), bound == "max")
+                tables[bound] = text
+            late, early = tables["max"], tables["min"]
             # STA merges timing groups that it finds equal, so the early one
             # is told apart by an SDF condition of its own
             early = re.sub(r"(timing_type\s*:\s*\w+\s*;\n)", r'\1        sdf_cond : "early";\n', early, count=1)
@@ -160,6 +212,11 @@ def fold(arguments):
             indent = line[:len(line) - len(line.lstrip())]
             lines[number] = f"{line}{indent}max_transition : {float(limit):.5f};\n"
             limited += 1
+            pin = None
+        # the fit holds up to the largest load measured
+        if pin in capacitances and re.match(r"\s*direction\s*:\s*output\s*;", line):
+            indent = line[:len(line) - len(line.lstrip())]
+            lines[number] = f"{line}{indent}max_capacitance : {capacitances[pin] + max(arguments.output_loads):.5f};\n"
             pin = None
     if limited == 0 or any(name not in {match for match in re.findall(r'pin\("([^"]+)"\)', "".join(lines))} for name in limits):
         raise SystemExit(f"{arguments.view}: the input pins or clock ports {', '.join(limits)} were not found")

@@ -1,7 +1,8 @@
 # margins and clock-to-output delays of a view's arcs, as write_timing_model
 # measures them: from an input delay of 0 at the pin alone, or an output delay
 # of 0 at the pin alone, on the clock of the arc's related pin. Outputs are
-# measured at two loads, between which the view's delays are fitted.
+# measured at two loads, between which the view's delays and transitions are
+# fitted.
 
 proc port_clock {port_name} {
   foreach clock [all_clocks] {
@@ -54,7 +55,7 @@ proc port_slack {port path_delay edge} {
   return [sta::time_ui_sta $slack]
 }
 
-proc measure_arcs {arcs} {
+proc measure_arcs {arcs spef} {
   set values [dict create]
   set inputs [dict create]
   set outputs [dict create]
@@ -101,7 +102,10 @@ proc measure_arcs {arcs} {
     set ports [get_ports $pins]
     set_output_delay 0 -clock $clock $ports
     foreach load $::view_output_loads_ff {
+      # A load set after the parasitics drops the port nets' own wires (the
+      # driver then sees the bare load), so they are read again.
       set_load $load $ports
+      read_spef $spef
       foreach bound {max min} sign {-1 1} {
         set ends [find_timing_paths -rise_from $clock -to $ports -path_delay $bound -group_path_count 20 -endpoint_path_count 1]
         set offset [slack_offset $ends [list end "expr {-($sign) * \[\$end data_arrival_time\]}"]]
@@ -110,6 +114,8 @@ proc measure_arcs {arcs} {
             set slack [port_slack [get_ports $pin] $bound $edge]
             dict set values [list output $pin $clock_port $bound@$load $edge] \
               [expr {$slack eq "" || $offset eq "" ? "" : $sign * ($slack - $offset)}]
+            dict set values [list transition $pin $clock_port $bound@$load $edge] \
+              [expr {$slack eq "" ? "" : [sta::time_ui_sta [get_property [get_ports $pin] slew_${bound}_$edge]]}]
           }
         }
       }
@@ -144,7 +150,7 @@ proc set_input_slews {clock_limits clock_scale data_limit data_scale} {
 # of the two holds for any slews within the limits that the view states. It
 # is measured once more as write_timing_model measures it, without derates
 # and at ideal slews, for the generator's check against the model.
-proc write_view_arcs {arcs file clock_limits data_limit} {
+proc write_view_arcs {arcs spef file clock_limits data_limit} {
   global latency_free_path_delays
   foreach clock [all_clocks] {
     foreach other [all_clocks] {
@@ -157,12 +163,12 @@ proc write_view_arcs {arcs file clock_limits data_limit} {
   set measured {}
   foreach {clock_scale data_scale} {1 0 0 1} {
     set_input_slews $clock_limits $clock_scale $data_limit $data_scale
-    lappend measured [measure_arcs $arcs]
+    lappend measured [measure_arcs $arcs $spef]
   }
   set_input_slews $clock_limits 0 $data_limit 0
   unset_timing_derate
   set latency_free_path_delays 0
-  set raw [measure_arcs $arcs]
+  set raw [measure_arcs $arcs $spef]
 
   set stream [open $file w]
   dict for {key raw_value} $raw {

@@ -65,7 +65,7 @@ switch $view {
     read_spef $build/$top.$corner.spef
     set model $build/$top.$corner.model.lib
     set arcs [exec python3 $flow_root/lib/view_arcs.py arcs $model]
-    write_view_arcs [split $arcs "\t\n"] $build/$top.$corner.arcs.tsv [clock_limits] $view_input_transition_ps
+    write_view_arcs [split $arcs "\t\n"] $build/$top.$corner.spef $build/$top.$corner.arcs.tsv [clock_limits] $view_input_transition_ps
     set clock_transitions {}
     dict for {clock limit} [clock_limits] {
       foreach source [get_property [get_clocks $clock] sources] {

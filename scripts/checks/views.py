@@ -145,7 +145,11 @@ class View:
                         table = tables.get(f"cell_{transition}")
                         if table is None:
                             raise common.CannotRun(f"{path}: {pin.name} {kind} from {clock} has no cell_{transition}")
-                        self.delays.setdefault((pin.name, clock, transition), []).append(lookup(path, pin, table, load))
+                        # the parent adds the pin's own capacitance to its load
+                        if "capacitance" not in pin.attributes:
+                            raise common.CannotRun(f"{path}: {pin.name} states no capacitance")
+                        own = float(pin.attributes["capacitance"])
+                        self.delays.setdefault((pin.name, clock, transition), []).append(lookup(path, pin, table, load + own))
                 else:
                     raise common.CannotRun(f"{path}: {pin.name} has a {kind} arc, which the check does not read")
         if not self.data:
@@ -386,7 +390,8 @@ def check(results, arguments):
         arguments.load = load
         arguments.derates = global_derates(design)
         views = {corner: View(given[corner], load) for corner in design.corners}
-        results.note(f"the top's view is read, and its ports are timed, at the {load:g} fF output load of the constraints, "
+        results.note(f"the top's view is read, and its ports are timed, at the {load:g} fF output load of the constraints "
+                     f"(its tables at that load plus each pin's own capacitance, as a parent reads them), "
                      f"its clock-to-output arcs derated by {arguments.derates[0]:g} and {arguments.derates[1]:g} as a parent derates them")
         top_views(results, arguments, design, views)
 

@@ -197,7 +197,8 @@ ci-early-top:
 # SIGNOFF PASS and every check passes.
 SIGNOFF = build/signoff
 # --record renews runs/signoff.csv, for a level's first whole run or after a
-# change that moves its figures
+# change that moves its figures; the release bars take a run of their own
+# (make release), which the sign-off command refuses to combine with --record
 SIGNOFF_ARGS ?=
 # a run passes on its last line alone: OPEN and PARTIAL exit 0 too
 signoff_run = signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_ARGS) | tee $(OWN)/$(1).verdict; tail -n 1 $(OWN)/$(1).verdict | grep -q '^SIGNOFF PASS'
@@ -213,13 +214,26 @@ TIMING_CHECKS = insertion skew schedule port_skew clock_slew
 SIGNOFF_STEPS_dcu_channel = run utilization hold_buffers slvt scan_shift floorplan $(TIMING_CHECKS) views
 SIGNOFF_STEPS_dcu_top = run utilization hold_buffers slvt scan_shift floorplan xprop flat_timing grid_joins $(TIMING_CHECKS) views
 SIGNOFF_STEPS = $(foreach level,dcu_channel dcu_top,$(addprefix signoff-$(level)-,$(SIGNOFF_STEPS_$(level))))
-.PHONY: signoff $(SIGNOFF_STEPS)
+.PHONY: signoff release $(SIGNOFF_STEPS)
 
 signoff:
 	@rm -rf $(OWN)
 	@mkdir -p $(OWN)
 	@$(MAKE) --no-print-directory -k $(SIGNOFF_STEPS) || true; \
 	$(call summary,$(OWN),$(SIGNOFF_STEPS))
+
+# The release bars on a build that make signoff has recorded (the sign-off
+# command writes the record and judges a release in runs of their own), each
+# level in a folder of its own, so that the top still reads the partition's
+# recorded run.
+RELEASE = $(SIGNOFF)/release
+release:
+	@rm -rf $(RELEASE)
+	@mkdir -p $(RELEASE)
+	@for level in dcu_channel dcu_top; do \
+	  signoff run signoff/$$level.toml -j $(THREADS) --release --out $(RELEASE)/$$level | tee $(RELEASE)/$$level.verdict; \
+	done
+	@tail -q -n 1 $(RELEASE)/dcu_channel.verdict $(RELEASE)/dcu_top.verdict | grep -c '^SIGNOFF PASS' | grep -qx 2
 
 signoff-dcu_channel-run: build/dcu_channel/synth.v build/dcu_channel/final.odb build/dcu_channel/final.gds
 	$(call step,$(OWN),$@,$(call signoff_run,dcu_channel),keep going)

@@ -140,8 +140,21 @@ each at an ideal slew and at its limit, and keeps the worst value. The limits
 are stated in the view as each input's ``max_transition``: 80 ps at a clock
 port (the clock-path transition limit of the specification) and 100 ps at a
 data pin. A parent must meet them, and the sign-off slew check holds it to
-them. The clock-to-output tables are fitted to the measured delay at 10 fF,
-the output load of the constraints.
+them.
+
+Each output is measured at two loads, 10 fF (the output load of the
+constraints) and 40 fF, with the wire inside the level from its driver to the
+pin. The tool's tables hold the driving cell alone, without that wire, so an
+output of release 1.1's partition whose top wire had 16 fF read its far end
+51 ps of slew faster through the view than flat. Both the clock-to-output
+delays and the output transitions are therefore fitted to the measured values
+at the two loads plus the pin's own capacitance, where the parent reads them,
+interpolated between them and continued in a straight line beyond. Below
+10 fF the late delay keeps its correction. Each output states the larger load
+plus its own capacitance as its ``max_capacitance``, and a parent must not
+load it more. The measuring session reads the level's SPEF again after it
+sets each load, since OpenROAD drops a port net's parasitics when a load is
+set on the port after them.
 
 The parent derates a view's arcs by the level's own global factors (0.95
 early and 1.05 late, which the sign-off command asks of every cell), so each
@@ -154,7 +167,8 @@ The views check of ``make signoff`` (``scripts/checks/views.py``) compares the
 views with the routed design in both modes at SS and FF. For the partition it
 compares the worst slack through every input and output pin of each of the
 four copies, timed through the views and flat; for the top it compares each
-arc with the same measurement on the flat design from the top's ports. It
+arc with the same measurement on the flat design from the top's ports, reading
+the view's tables at 10 fF plus the pin's own capacitance, as a parent does. It
 fails on any pin at which a view is optimistic by more than 0.5 ps.
 
 Run on the routed design of run ``top-1.1`` (release 1.1), with views written

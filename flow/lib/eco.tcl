@@ -227,6 +227,28 @@ proc slower_flavor {master} {
   return [lindex [get_lib_cells -quiet */$name] 0]
 }
 
+proc wired_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set nets [$net getName] 1
+    }
+  }
+  return $nets
+}
+
+# nets routed before the ECO that have no wire now
+proc lost_wires {wired} {
+  set lost {}
+  foreach name [dict keys $wired] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+      lappend lost $name
+    }
+  }
+  return $lost
+}
+
 proc pin_slack {pin bound} {
   set slack [get_property $pin slack_$bound]
   return [expr {[string is double -strict $slack] ? $slack : 1e30}]
@@ -305,6 +327,13 @@ if {$round <= $eco_rounds && ($clock_pending || ![eco_met $figures])} {
   set start [clock seconds]
   set cells [cell_snapshot]
   set terminals [net_terminals]
+  set wired [wired_nets]
+
+  # The incremental global route takes the wires off every net of a cell
+  # that changes while it runs, a flavour swap too (five nets of one flop
+  # lost theirs and went to sign-off unrouted), so the swaps for hold come
+  # first.
+  hold_by_flavor $hold_target_ps [expr {$setup_margin + $hold_flavor_setup_ps}]
   global_route -start_incremental
   if {$clock_pending} {
     set clock_splits [expr {$round == 1}]
@@ -314,7 +343,6 @@ if {$round <= $eco_rounds && ($clock_pending || ![eco_met $figures])} {
   # repair on the extracted parasitics
   repair_design
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
-  hold_by_flavor $hold_target_ps [expr {$setup_margin + $hold_flavor_setup_ps}]
   repair_timing -hold -hold_margin $hold_target_ps -setup_margin $setup_margin
 
   # Hold repair can leave endpoints (RSZ-0064) where a buffer at the driver
@@ -366,55 +394,62 @@ if {$round <= $eco_rounds && ($clock_pending || ![eco_met $figures])} {
     }
   }
   set removed [expr {[dict size $cells] + $added - [llength [$block getInsts]]}]
+  set lost 0
   if {$added + $resized + $removed + [dict size $reroute] == 0} {
     global_route -end_incremental
+    set lost [llength [lost_wires $wired]]
+  }
+  if {$added + $resized + $removed + [dict size $reroute] + $lost == 0} {
     if {$swapped > 0} {
       incr changed
       set figures [eco_figures]
     }
     puts "stage 12_eco round $round: [eco_summary $figures]; $swapped cells changed flavour in place, nothing routed again"
   } else {
-
-    # only new and resized cells move
-    set locked {}
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
-          && ([lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]
-              || [flavor_swap [lindex [dict get $cells $name] 0] [[$inst getMaster] getName]])} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-    global_connect
-
-    # nets whose pins changed or moved lose their wires
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {[dict exists $cells $name] && [lrange [dict get $cells $name] 1 2] eq [list [$inst getLocation] [$inst getOrient]]
-          && ([lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]
-              || [flavor_swap [lindex [dict get $cells $name] 0] [[$inst getMaster] getName]])} {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set reroute [$net getName] 1
+    if {$lost > 0} {
+      puts "eco: $lost nets of cells that changed flavour lost their wires, so they are routed again"
+    } else {
+      # only new and resized cells move
+      set locked {}
+      foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+            && ([lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]
+                || [flavor_swap [lindex [dict get $cells $name] 0] [[$inst getMaster] getName]])} {
+          $inst setPlacementStatus LOCKED
+          lappend locked $inst
         }
       }
-    }
-    foreach name [dict keys $reroute] {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+      detailed_placement
+      foreach inst $locked {
+        $inst setPlacementStatus PLACED
       }
+      check_placement -verbose
+      global_connect
+
+      # nets whose pins changed or moved lose their wires
+      foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells $name] && [lrange [dict get $cells $name] 1 2] eq [list [$inst getLocation] [$inst getOrient]]
+            && ([lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]
+                || [flavor_swap [lindex [dict get $cells $name] 0] [[$inst getMaster] getName]])} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set reroute [$net getName] 1
+          }
+        }
+      }
+      foreach name [dict keys $reroute] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      global_route -end_incremental -congestion_report_file $build/12_eco.round$round.congestion.rpt
     }
-    global_route -end_incremental -congestion_report_file $build/12_eco.round$round.congestion.rpt
 
     # A detailed route of a routed partition kept violations that it could
     # not mend (354 on M1 and M2, with or without a change), and each retry of
@@ -469,6 +504,17 @@ if {$round <= $eco_rounds && ($clock_pending || ![eco_met $figures])} {
       exit
     }
   }
+}
+
+# every net with a load keeps a wire
+set unrouted {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted] > 0} {
+  utl::error FLW 65 "[llength $unrouted] nets with loads have no wire after the ECO, e.g. [join [lrange $unrouted 0 4] {, }]"
 }
 
 if {![eco_met $figures]} {

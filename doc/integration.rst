@@ -146,7 +146,8 @@ Each output is measured at two loads, 10 fF (the output load of the
 constraints) and 40 fF, with the wire inside the level from its driver to the
 pin. The tool's tables hold the driving cell alone, without that wire, so an
 output of release 1.1's partition whose top wire had 16 fF read its far end
-51 ps of slew faster through the view than flat. Both the clock-to-output
+51 ps of slew faster through the view than flat (``u_channel2/exp_req`` at FF,
+run ``top-1.1``). Both the clock-to-output
 delays and the output transitions are therefore fitted to the measured values
 at the two loads plus the pin's own capacitance, where the parent reads them,
 interpolated between them and continued in a straight line beyond. Below

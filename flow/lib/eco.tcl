@@ -249,6 +249,50 @@ proc lost_wires {wired} {
   return $lost
 }
 
+# repair_design buffers on estimated wires, which read a long routed net
+# lighter than extracted (a 100 um net of the top: 266 ps at its load against
+# the 260 ps limit, none estimated), so a buffer whose load is still over its
+# limit takes the smallest stronger buffer of its flavour that meets it
+proc slew_by_drive {} {
+  global dont_use_cells
+  tee -variable report -quiet {report_check_types -max_slew -violators -digits 1}
+  set resized 0
+  foreach {line pin limit} [regexp -all -inline -line {^(\S+)\s+([\d.]+)\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $report] {
+    set load [get_pins -quiet $pin]
+    if {$load eq ""} {
+      utl::warn FLW 66 "slew over the limit at port $pin, which no buffer drives"
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+    set cell [get_cells -quiet -of_objects $driver]
+    if {[llength $driver] != 1 || ![regexp {^BUFx(\d+)f?_ASAP7_75t_(L|R|SL)$} [get_property $cell ref_name] -> drive flavor]} {
+      utl::warn FLW 66 "slew over the limit at $pin, whose driver is not a buffer"
+      continue
+    }
+    set old [get_property $cell ref_name]
+    set fixed 0
+    foreach size {6f 8 10 12f 16f} {
+      set master BUFx${size}_ASAP7_75t_$flavor
+      if {[string trimright $size f] <= $drive || [llength [get_lib_cells -quiet */$master]] == 0} {
+        continue
+      }
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      if {[get_property $load slew_max] <= $limit} {
+        set fixed 1
+        break
+      }
+    }
+    if {$fixed} {
+      puts "eco: [get_full_name $cell] $old to [get_property $cell ref_name] for the slew at $pin"
+      incr resized
+    } else {
+      replace_cell $cell [lindex [get_lib_cells */$old] 0]
+      utl::warn FLW 66 "no stronger buffer brings the slew at $pin under its limit"
+    }
+  }
+  return $resized
+}
+
 proc pin_slack {pin bound} {
   set slack [get_property $pin slack_$bound]
   return [expr {[string is double -strict $slack] ? $slack : 1e30}]
@@ -342,6 +386,7 @@ if {$round <= $eco_rounds && ($clock_pending || ![eco_met $figures])} {
 
   # repair on the extracted parasitics
   repair_design
+  slew_by_drive
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
   repair_timing -hold -hold_margin $hold_target_ps -setup_margin $setup_margin
 

@@ -126,6 +126,10 @@ def fitted(text, table, points, hold_below):
         place = min(max(bisect.bisect_left([point[0] for point in points], load), 1), len(points) - 1)
         (low, low_shift), (high, high_shift) = points[place - 1], points[place]
         moved.append(value + low_shift + (high_shift - low_shift) * (load - low) / (high - low))
+    # A transition continued downward below the lowest load can fall to
+    # nothing (a top output's early fall did); it is held there instead.
+    if "transition" in table and min(moved) <= 0 and not hold_below:
+        return fitted(text, table, [(load, value + at_load(text, table, load)) for load, value in points], True)
     if "transition" in table and min(moved) <= 0:
         raise SystemExit(f"the fitted {table} falls to {min(moved):.3f} ps: {text[:200]}")
     match = re.search(rf'({table}\([^)]*\)\s*\{{\s*index_1\("[^"]+"\);\s*values\(")([^"]+)', text, re.S)

@@ -147,11 +147,11 @@ constraints) and 40 fF, with the wire inside the level from its driver to the
 pin. The tool's tables hold the driving cell alone, without that wire, so an
 output of release 1.1's partition whose top wire had 16 fF read its far end
 51 ps of slew faster through the view than flat (``u_channel2/exp_req`` at FF,
-run ``top-1.1``). Both the clock-to-output
-delays and the output transitions are therefore fitted to the measured values
-at the two loads plus the pin's own capacitance, where the parent reads them,
-interpolated between them and continued in a straight line beyond. Below
-10 fF the late delay keeps its correction. Each output states the larger load
+run ``top-1.1``). Both the clock-to-output delays and the output transitions
+are therefore fitted to the measured values at the two loads plus the pin's
+own capacitance, where the parent reads them, interpolated between them and
+continued in a straight line beyond. Below 10 fF the late delay keeps its
+correction, and so does a transition that the line would take to zero. Each output states the larger load
 plus its own capacitance as its ``max_capacitance``, and a parent must not
 load it more. The measuring session reads the level's SPEF again after it
 sets each load, since OpenROAD drops a port net's parasitics when a load is
@@ -172,38 +172,37 @@ arc with the same measurement on the flat design from the top's ports, reading
 the view's tables at 10 fF plus the pin's own capacitance, as a parent does. It
 fails on any pin at which a view is optimistic by more than 0.5 ps.
 
-Run on the routed design of run ``top-1.1`` (release 1.1), with views written
-from it by the generator of commit ``b7c1c0a``, the check gave the figures
-below, in ``func`` (``shift`` gave the same but for fewer pins). Pessimism is
-the view's margin over the design's, as a median over the pins or arcs
-compared and at the largest.
+Run on the routed design of release 1.2 (runs ``channel-1.2`` and
+``top-1.2``), with its own views, the check gave the figures below, in
+``func`` (``shift`` gave the same but for fewer pins). Pessimism is the
+view's margin over the design's, as a median over the pins or arcs compared
+and at the largest.
 
 =========  ======  ==========================  ===========  ==========  =========
 Level      Corner  Comparison                  Compared     Pessimism,  Optimistic
                                                             median and  pins or
                                                             largest     arcs
 =========  ======  ==========================  ===========  ==========  =========
-partition  SS      setup, slack through pin    1,012 pins   21.2, 67.4  12
-partition  SS      hold, slack through pin     1,000 pins   11.6, 88.0  20
-partition  FF      setup, slack through pin    1,012 pins   14.5, 40.6  4
-partition  FF      hold, slack through pin     1,000 pins   7.9, 55.6   30
-top        SS      setup check                 702 arcs     34.4, 57.4  0
-top        SS      hold check                  702 arcs     20.0, 62.7  0
-top        SS      clock to output, min / max  184 arcs     0.0 / 21.2  0
-top        FF      setup check                 702 arcs     21.4, 40.4  0
-top        FF      hold check                  702 arcs     10.7, 39.1  0
-top        FF      clock to output, min / max  184 arcs     0.0 / 13.1  0
+partition  SS      setup, slack through pin    1,012 pins   19.9, 61.5  0
+partition  SS      hold, slack through pin     1,000 pins   11.7, 86.5  1
+partition  FF      setup, slack through pin    1,012 pins   13.9, 42.1  0
+partition  FF      hold, slack through pin     1,000 pins   8.3, 49.4   1
+top        SS      setup check                 702 arcs     34.4, 62.9  0
+top        SS      hold check                  702 arcs     20.0, 49.8  0
+top        SS      clock to output, min / max  184 arcs     0.0 / 21.5  2 / 0
+top        FF      setup check                 702 arcs     21.9, 46.4  0
+top        FF      hold check                  702 arcs     10.7, 27.2  0
+top        FF      clock to output, min / max  184 arcs     0.0 / 13.6  2 / 0
 =========  ======  ==========================  ===========  ==========  =========
 
-The partition's views are optimistic at a few pins of that design, which was
-built before the views' slew limits existed. The setup misses (up to 15.1 ps
-at SS) are at inputs whose slew at the top exceeds the 100 ps limit
-(``u_channel3/ctl_start`` sees 187 ps) and at a few outputs with long top
-wires (``exp_req``, up to 11.7 ps at FF). The hold misses (up to 3.9 ps) are
-at ``rdo_data`` outputs of channels 2 and 3, whose top loads lie far above the
-10 fF at which the clock-to-output tables are fitted. A fit between 10 and
-40 fF removed the hold misses on the same design in a trial; it is not in the
-flow. The figures of the release build are in its run record.
+The views are optimistic on one path. The minimum clock-to-output of
+``ring_out_valid`` from the partition copy ``u_channel3``, whose top wire runs
+to the top's ``ring_out_valid`` port, reads 2.8 ps (SS) and 1.9 ps (FF) later
+through the partition's view than in the routed design, and 3.8 and 1.9 ps
+later through the top's view at that port. The fit at two lumped loads does
+not model that wire. Until it does, chip integration should time the
+minimum clock-to-output of ``ring_out_valid`` with 4 ps less than the view
+gives. Every other pin and arc is pessimistic.
 
 Clocks and resets
 -----------------

@@ -26,4 +26,5 @@ top-eco-trials,dcu_top,12_eco,38.5,0.0,6.0,0,0,50.2,,89994.4,19403,"ECO stage tr
 channel-1.0,dcu_channel,final,13.4,0.0,6.7,0,0,55.7,3357.0,9306.6,24076,"empty build at 7fd216d (120 min to GDS, detailed routing 95, 0 violations; ECO stage again at 8f62927, no repair); make signoff at 1a7bb16: SIGNOFF PASS, 28 checks; every own check passes; IR 0.84% VDD 0.71% VSS; see release_1_0.rst"
 top-1.0,dcu_top,final,90.9,0.0,2.4,0,0,50.1,1354.5,89994.4,19085,"same build, to detailed routing at 8f62927 and ECO to GDS at da9b28b (86 min, detailed routing 30, ECO 29, one round, 0 markers); make signoff at 1a7bb16: SIGNOFF PASS, 29 checks; setup +128.4 ps func SS (+90.9 ps at an output), hold +2.4 ps FF at a host input; hold buffers 8.06%; IR 0.84% VDD 0.78% VSS; see release_1_0.rst"
 top-1.1,dcu_top,final,77.3,0.0,5.1,0,0,50.1,1357.6,89994.4,19128,"release 1.0 build with the top again from its repair stage at bff6f44, its hold repair aiming 16 ps higher at the partition pins (93 min to GDS, detailed routing 30, ECO 49, two rounds, 0 markers); make signoff at bff6f44: SIGNOFF PASS both levels (29 and 28 checks), 25 of 25 steps pass; setup +142.3 ps registers (+77.3 ps at an output), hold +5.1 ps FF; flat setup +13.4, hold +5.1 ps; hold buffers 8.33%; IR 0.84% VDD 0.78% VSS; see release_1_1.rst"
-channel-1.2,dcu_channel,10_grt,13.3,0.0,9.6,0,-,55.7,,9306.6,24074,"release 1.2 build from an empty folder at b7c1c0a, stopped short: detailed routing 80 min, 0 violations, repeated exactly by scripts/probes/stage_repeat.py from the clock stage to detailed routing; the ECO stage was still routing one hold buffer when recorded; see release_1_2.rst"
+channel-b7c1c0a,dcu_channel,10_grt,13.3,0.0,9.6,0,-,55.7,,9306.6,24074,"release 1.2 build from an empty folder at b7c1c0a, stopped short: detailed routing 80 min, 0 violations, repeated exactly by scripts/probes/stage_repeat.py from the clock stage to detailed routing; the ECO stage was still routing one hold buffer when recorded; see release_1_2.rst"
+channel-1.2,dcu_channel,final,23.9,0.0,6.2,0,0,55.7,3299.2,9306.6,24074,"release 1.2 build from an empty folder (stages to detailed routing at f083c46, ECO and later at 2b68354 and 4b94d03; 158 min to GDS, detailed routing 119 beside a repeat, 0 violations; ECO one flop to RVT, nothing routed again); every stage repeated by scripts/probes/stage_repeat.py; make signoff --record: SIGNOFF PASS, 28 checks; make release: SIGNOFF PASS, 29 checks; setup +23.9 ps SS, hold +6.2 ps FF; see release_1_2.rst"

@@ -1,31 +1,31 @@
 name,figure,value
 dcu_channel,bench_peak_samples_per_cycle,4
 dcu_channel,bench_samples_per_cycle,3.9073
-dcu_channel,cell_area_um2,3299.31
+dcu_channel,cell_area_um2,3299.16
 dcu_channel,core_area_um2,9306.65
 dcu_channel,die_area_um2,9536.69
 dcu_channel,excepted_endpoints,676
 dcu_channel,exceptions,6
-dcu_channel,hold_slack_ns,0.006719
+dcu_channel,hold_slack_ns,0.006153
 dcu_channel,max_delays_ns,10.8889
 dcu_channel,period_ns,0.8889
-dcu_channel,power_mw,57.1956
-dcu_channel,setup_slack_ns,0.013443
+dcu_channel,power_mw,57.1938
+dcu_channel,setup_slack_ns,0.023878
 dcu_channel,synth_cells,18858
 dcu_channel,timed_endpoints,19510
-dcu_channel,wire_length_um,121018
+dcu_channel,wire_length_um,120965
 dcu_top,bench_peak_samples_per_cycle,4
 dcu_top,bench_samples_per_cycle,3.9073
-dcu_top,cell_area_um2,1023.88
+dcu_top,cell_area_um2,1043.67
 dcu_top,core_area_um2,89994.4
 dcu_top,die_area_um2,90727.8
 dcu_top,excepted_endpoints,416
 dcu_top,exceptions,6
-dcu_top,hold_slack_ns,0.005055
+dcu_top,hold_slack_ns,0.004126
 dcu_top,max_delays_ns,10.8889
 dcu_top,period_ns,0.8889
-dcu_top,power_mw,269.607
-dcu_top,setup_slack_ns,0.077345
+dcu_top,power_mw,269.729
+dcu_top,setup_slack_ns,0.067283
 dcu_top,synth_cells,5229
 dcu_top,timed_endpoints,7532
-dcu_top,wire_length_um,149684
+dcu_top,wire_length_um,151528

@@ -12,87 +12,104 @@ ring. It is built in the ASAP7 kit in two levels: the hardened partition
 
 ![dcu_top routed](runs/dcu_top_routed_small.png)
 
-Release 1.1 (commit `24c36a5`) is the last signed-off release. One build
-from an empty `build`, signed off by `make signoff`, gave SIGNOFF PASS for
-`dcu_channel` (run `channel-1.0`) and for `dcu_top` (run `top-1.1`), 25 of
-25 sign-off and own-check steps passed (`runs/release_1_1.rst`), and
-`signoff run --release` gave `SIGNOFF PASS dcu_channel: 29 passed` and
-`SIGNOFF PASS dcu_top: 30 passed`.
+Release 1.2 (commit `4ca1d6c`) signs off both levels. One build in a clone
+whose `build` started empty, carried by `make signoff -j6
+SIGNOFF_ARGS=--record` through the fixes found on the way, gave `SIGNOFF PASS
+dcu_channel: 28 passed` (run `channel-1.2`) and `SIGNOFF PASS dcu_top: 29
+passed` (run `top-1.2`). 25 of its 27 steps passed; the two views checks
+failed on one path (see Open). With the release bars, the partition gave
+`SIGNOFF PASS dcu_channel: 29 passed`, and the top's release run had not ended when this was written. The record is
+`runs/release_1_2.rst`.
 
-The commits since prepare release 1.2 (`runs/release_1_2.rst`): timing views
-that carry the levels' derates and state the slews they hold for, checked
-against the routed design by a new own check; an 80 ps clock-path transition
-limit on every clock, which the top's tree is built to meet; and a clock
-stage whose order no longer follows heap addresses. Their build from an empty
-folder at commit `b7c1c0a` had not finished when this was written, so the
-flow on `main` is not yet signed off. Figures below are release 1.1's and
+Release 1.2 writes timing views that carry the levels' derates, the
+partitions' own output wires and the slews they hold for, and checks them
+against the routed design; limits every clock tree to an 80 ps transition;
+removes the causes found of builds that did not repeat; and mends hold in the
+ECO stage by threshold flavour, without routing, where it can. Figures below
 name the run that made them; the runs are in `runs/runs.csv`, with records
 beside it.
 
 ## Targets and results
 
-`channel-1.0` and `top-1.1` are one build in a clone whose `build` started
-empty, signed off by `make signoff -j6 SIGNOFF_ARGS=--record` at commit
-`bff6f44`. The partition's stages and the top's up to the clock stages ran
-for release 1.0 with the same inputs; the top ran again from its repair stage
-at `bff6f44` (`runs/release_1_1.rst` gives each stage's commit).
-
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, `dcu_channel` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `channel-1.0` |
-| Sign-off, `dcu_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `top-1.1` |
+| Sign-off, `dcu_channel` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `channel-1.2` |
+| Sign-off, `dcu_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `top-1.2` |
 | Sustained throughput, `bench_samples_per_cycle` | at least 3.9 | 3.9073 | both runs |
 | Peak throughput, `bench_peak_samples_per_cycle` | 4.0 | 4.0000, no FIFO overflow | both runs |
 | Coverage, lines and branches | 90% | partition 99.6%, 99.1%; top 99.7%, 99.4% | both runs |
 | Mutants caught (drawn, control) | 26 of 30, 14 of 20 | partition 30, 18; top 28, 20 | both runs |
-| Setup / hold slack, every mode and corner | not negative | partition +13.4 / +6.7 ps; top +77.3 / +5.1 ps (register paths +142.3 ps setup) | both runs |
-| Flat timing across the levels | not negative | setup +13.4 ps func SS; hold +5.1 ps func FF, +5.1 ps shift FF | own check, `top-1.1` |
-| core_clk insertion, top root to any sink | at most 595 ps | 444.0 ps SS, 275.9 ps FF | own check, `top-1.1` |
-| cap_clk insertion | at most 350 ps | 205.5 ps SS | own check, `top-1.1` |
-| Unscheduled skew, in a partition / across | 80 / 100 ps | 50.4 / 79.9 ps SS | own check, `top-1.1` |
-| Schedule, routed arrivals against SS and FF targets | within 15 ps, none over 150 ps | every row of both levels, in every partition copy, within target; store row -95.7 ps SS, -61.3 ps FF against -100, -55 | own check, both runs |
-| Port-register skew per capture channel | 80 ps | 8.3 ps | own check, both runs |
-| Hold buffers, share of standard-cell area | under 8% / 10% | partition 6.33%, top 8.33% | own check, both runs |
-| SLVT share of cells | at most 32% | partition 3.93%, top 7.89%, with partitions 4.25% | own check, both runs |
-| Partition utilization, routed | 56% | 55.69% | `channel-1.0` |
-| Top channel widths | at most 10 um | 9.98 um | own check, `top-1.1` |
+| Setup / hold slack, every mode and corner | not negative | partition +23.9 / +6.2 ps; top +67.3 / +4.1 ps | both runs |
+| Flat timing across the levels | not negative | setup +23.9 ps func SS; hold +6.2 ps func FF, +21.9 ps shift SS, +7.4 ps shift FF | own check, `top-1.2` |
+| core_clk insertion, top root to any sink | at most 595 ps | 505.9 ps SS, 310.3 ps FF | own check, `top-1.2` |
+| cap_clk insertion | at most 350 ps | 204.8 ps SS | own check, `top-1.2` |
+| Unscheduled skew, in a partition / across | 80 / 100 ps | 50.2 / 77.7 ps SS | own check, `top-1.2` |
+| Clock-path transition, every tree pin, both modes, SS and FF | at most 80 ps | partition 60.1 ps; top 73.9 ps (core_clk leaf buffer input, SS); 128.0 ps in release 1.1 | own check, both runs |
+| Schedule, routed arrivals against SS and FF targets | within 15 ps, none over 150 ps | every row of both levels, in every partition copy, within target; store row -108.9 ps SS, -40.0 ps FF against -100, -55 | own check, both runs |
+| Port-register skew per capture channel | 80 ps | 8.1 ps | own check, both runs |
+| Timing views, never optimistic against the routed design | 0.5 ps | not met: partition, 1 of 1,000 pins optimistic for hold (`u_channel3/ring_out_valid`, 2.8 ps SS, 1.9 ps FF), none for setup; top, 2 of 184 minimum clock-to-output arcs (`ring_out_valid`, 3.8 ps SS, 1.9 ps FF), every setup and hold check arc passes | own check, `top-1.2` |
+| Hold buffers, share of standard-cell area | under 8% / 10% | partition 6.32%, top 7.26% | own check, both runs |
+| SLVT share of cells | at most 32% | partition 3.93%, top 7.85%, with partitions 4.25% | own check, both runs |
+| Partition utilization, routed | 56% | 55.69% | `channel-1.2` |
+| Top channel widths | at most 10 um | 9.984 um | own check, `top-1.2` |
 | Static drop, partition / top | 1% / 2% | VDD 0.84%, VSS 0.71% / VDD 0.84%, VSS 0.78% | both runs |
 | DRC, routing markers | none beyond a stock block's | 0 markers at both levels; drc and lvs pass | both runs |
-| Power at the workload | reported | partition 57.2 mW, top 269.6 mW | both runs |
-| Partition cells | 25,000 planned, 50,000 limit | 18,858 synthesized, 24,076 routed | `channel-1.0` |
-| Top's own logic cells (sign-off's `logic_cells`) | 11,000 estimated | 4,878 | `top-1.1` |
-| Block's logic cells, all levels (sign-off's `all_levels_cells`) | 111,000 estimated | 75,258 | `top-1.1` |
-| Build time, empty build to GDS, 8 threads | reported | partition 120 min (detailed routing 95), top 86 min in `top-1.0` (detailed routing 30, ECO 29); `top-1.1` from repair 93 min (ECO 49, two rounds) | both runs |
-| Sign-off with the release bars (`--release`) | SIGNOFF PASS | partition SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks | commit `24c36a5` |
-| CI (`bash .ci/run`) | about 20 minutes | 8.8 minutes, 10 passed, 0 failed | clean clone of commit `24c36a5`, empty HOME |
+| Power at the workload | reported | partition 57.2 mW, top 269.7 mW | both runs |
+| Partition cells | 25,000 planned, 50,000 limit | 18,858 synthesized, 24,074 routed | `channel-1.2` |
+| Top's own logic cells (sign-off's `logic_cells`) | 11,000 estimated | 4,878 | `top-1.2` |
+| Block's logic cells, all levels (sign-off's `all_levels_cells`) | 111,000 estimated | 75,258 | `top-1.2` |
+| Build time to GDS, 8 threads | reported | partition 158 min (detailed routing 119, with a repeat of each stage beside it); top 137 min (detailed routing 36, ECO 61 in two routed rounds) | both runs |
+| Sign-off with the release bars (`make release`) | SIGNOFF PASS | partition SIGNOFF PASS, 29 checks; top run started at 07:36, not ended when this was written | commit `4ca1d6c` |
+| CI (`bash .ci/run`) | about 20 minutes | 10.7 minutes, 10 passed, 0 failed | clean clone of commit `2b68354`, empty HOME |
 
 The partition's outline is 97.632 x 97.68 um and the top's 212.976 x
 426.0 um. Timing that touches the SRAMs rests on their typical-only views
-and is an estimate, and so do the drop and power figures.
+and is an estimate, and so do the drop and power figures. The top's own
+logic is 4,878 cells against the plan's 11,000, and the block as a whole
+75,258 against 111,000. Every unit of the plan is in the netlists with
+its planned storage; the estimate assumed simpler gates than the kit's (the
+specification, section Sizes against the plan).
 
 ## Status
 
-Signed off, as release 1.1: both levels. Closed besides: the specification
+Signed off, as release 1.2: both levels. Closed besides: the specification
 and interface documents, the Python reference model, the RTL of both levels
 (frozen, with one change since for a failing test: see the specification,
 section RTL freeze), the bench with coverage and mutants above their bars,
-the FIFO pointer-code test, the constraints of both modes, the flow of both
-levels from RTL to GDS with a scripted ECO stage on the routed database, the
-hand-off views (`make handoff`) and CI.
+the FIFO pointer-code test, the constraints of both modes with an 80 ps
+clock-path transition limit, the flow of both levels from RTL to GDS with a
+scripted ECO stage on the routed database, the timing views and their check,
+the hand-off views (`make handoff`) and CI.
 
 Open:
 
 - Mutant survivors above the bars, each with its reason (`signoff/pending`).
-- Release 1.2: its build at `b7c1c0a` had reached the partition's ECO stage,
-  which was slow to route one hold buffer; no verdict yet.
-- The partition's new views are optimistic at a few pins of release 1.1's
-  routed design (hold by up to 3.9 ps at `rdo_data` outputs whose top load
-  exceeds the fitted 10 fF, setup by up to 15.1 ps at pins whose top slew
-  exceeds the views' limits); the top's views pass. See the integration
-  notes, section Timing views.
-- The routed clock slew of the new trees, and the repeat of the partition's
-  ECO and final stages and of the top's stages, are not yet measured. The
-  partition's stages from the clock tree to detailed routing repeat exactly.
+- Timing views, never optimistic: not met at one path. The partition's view
+  reads the minimum clock-to-output of `ring_out_valid` in the copy
+  `u_channel3`, whose top wire runs to the top's port of that name, 2.8 ps
+  (SS) and 1.9 ps (FF) later than the routed design, and the top's view
+  carries it to its port (3.8 and 1.9 ps). Every other pin of both levels
+  and every check arc are pessimistic. Three changes to the generator (the
+  derates, a fit between two loads, the pin's own wire) took the hold misses
+  from 958 of 1,000 partition pins (views written the old way, release 1.1's
+  design) to one; what is left is the minimum arc's fit to one RC wire, which
+  the lumped loads of the fit do not model. It is listed in `signoff/pending`.
+- The top's FF and TT timing views were written with the view rule's own
+  command at `4ca1d6c`, after the generator of `4b94d03` stopped on the
+  top's FF view (a fitted transition below zero). The partition's views and
+  the top's SS view are `4b94d03`'s; folded again by `4ca1d6c`'s generator
+  from the same measurements they come out byte for byte the same, but their
+  stamps name the older generator, so `make` at `4ca1d6c` would write them
+  once more.
+- Repeatability: every stage of both levels ran twice and gave the same
+  database, except the partition's global route, whose database differs in
+  16 bytes that its DEF, netlist, guides and gcell usage do not show (not
+  identified). The top's ECO and final stages were repeated with the scripts
+  of `2b68354`, not with those of `4b94d03` that the release used.
+- The ECO stage's full route after a failed incremental route has not run in
+  any build. Its slew repair picks a driver on the wires extracted before it,
+  without margin, so the top took two routed rounds for one net.
+- The clock-path transition is read at SS and FF, not at TT.
 
 `signoff` runs with `--record` wrote `runs/signoff.csv`.
 

@@ -28,3 +28,4 @@ top-1.0,dcu_top,final,90.9,0.0,2.4,0,0,50.1,1354.5,89994.4,19085,"same build, to
 top-1.1,dcu_top,final,77.3,0.0,5.1,0,0,50.1,1357.6,89994.4,19128,"release 1.0 build with the top again from its repair stage at bff6f44, its hold repair aiming 16 ps higher at the partition pins (93 min to GDS, detailed routing 30, ECO 49, two rounds, 0 markers); make signoff at bff6f44: SIGNOFF PASS both levels (29 and 28 checks), 25 of 25 steps pass; setup +142.3 ps registers (+77.3 ps at an output), hold +5.1 ps FF; flat setup +13.4, hold +5.1 ps; hold buffers 8.33%; IR 0.84% VDD 0.78% VSS; see release_1_1.rst"
 channel-b7c1c0a,dcu_channel,10_grt,13.3,0.0,9.6,0,-,55.7,,9306.6,24074,"release 1.2 build from an empty folder at b7c1c0a, stopped short: detailed routing 80 min, 0 violations, repeated exactly by scripts/probes/stage_repeat.py from the clock stage to detailed routing; the ECO stage was still routing one hold buffer when recorded; see release_1_2.rst"
 channel-1.2,dcu_channel,final,23.9,0.0,6.2,0,0,55.7,3299.2,9306.6,24074,"release 1.2 build from an empty folder (stages to detailed routing at f083c46, ECO and later at 2b68354 and 4b94d03; 158 min to GDS, detailed routing 119 beside a repeat, 0 violations; ECO one flop to RVT, nothing routed again); every stage repeated by scripts/probes/stage_repeat.py; make signoff --record: SIGNOFF PASS, 28 checks; make release: SIGNOFF PASS, 29 checks; setup +23.9 ps SS, hold +6.2 ps FF; see release_1_2.rst"
+top-1.2,dcu_top,final,67.3,0.0,4.1,0,0,50.2,1043.7,89994.4,19220,"release 1.2 build with channel-1.2 (stages to views at 2b68354, ECO again at 4b94d03: 137 min to GDS, detailed routing 36, ECO 61 in two routed rounds, 0 markers; FF and TT views by hand at 4ca1d6c); make signoff --record: SIGNOFF PASS, 29 checks; setup +67.3 ps, hold +4.1 ps FF; flat setup +23.9, hold +6.2 ps; clock slew 73.9 ps; hold buffers 7.26%; views optimistic on one path (ring_out_valid, 3.8 ps); see release_1_2.rst"

@@ -306,7 +306,8 @@ CI
 --
 
 ``bash .ci/run`` passed 10 of 10 steps in 10.7 minutes on a clean clone of
-``2b68354`` with an empty HOME, beside the build.
+``2b68354`` and in 10.1 minutes on one of ``832ca4e``, with an empty HOME,
+beside the build and the release runs.
 
 Open
 ----
@@ -327,5 +328,10 @@ Open
 - The ECO stage's full route after a failed incremental route has not run.
   Its slew repair chooses on the wires extracted before it, without margin.
 - The clock-path transition is read at SS and FF, not at TT.
-- ``tests/run_checks_tests.py`` was not run on this build; the new stage
-  check FLW-0065 was seen to fail on the first ECO's database.
+- ``tests/run_checks_tests.py --only views`` on this build: the cases that
+  expect the views as built to pass are misses, since the check fails on the
+  one path above; they stay in as they are. The views with every check 20 ps
+  lower failed and a missing view stopped the check, as expected. The other
+  checks' cases were not run on this build. The new stage check FLW-0065 was
+  seen to fail on the first ECO's database.
+- ``make signoff`` ended ``25 passed, 2 failed``: the two views checks.

@@ -60,7 +60,7 @@ beside it.
 | Block's logic cells, all levels (sign-off's `all_levels_cells`) | 111,000 estimated | 75,258 | `top-1.2` |
 | Build time to GDS, 8 threads | reported | partition 158 min (detailed routing 119, with a repeat of each stage beside it); top 137 min (detailed routing 36, ECO 61 in two routed rounds) | both runs |
 | Sign-off with the release bars (`make release`) | SIGNOFF PASS | partition SIGNOFF PASS, 29 checks; top run started at 07:36, not ended when this was written | commit `4ca1d6c` |
-| CI (`bash .ci/run`) | about 20 minutes | 10.7 minutes, 10 passed, 0 failed | clean clone of commit `2b68354`, empty HOME |
+| CI (`bash .ci/run`) | about 20 minutes | 10.1 minutes, 10 passed, 0 failed | clean clone of commit `832ca4e`, empty HOME |
 
 The partition's outline is 97.632 x 97.68 um and the top's 212.976 x
 426.0 um. Timing that touches the SRAMs rests on their typical-only views

@@ -114,7 +114,8 @@
       "+test=trigger",
       "+test=abort",
       "+test=readout",
-      "+test=ring"
+      "+test=ring",
+      "+test=stopped"
     ]
   },
   "spec": "doc/specification.rst",

@@ -82,6 +82,12 @@ foreach {launch latch} {cap_clk core_clk core_clk cap_clk ring_clk core_clk core
   set_false_path -hold -from [get_clocks $launch] -to [get_clocks $latch]
 }
 
+# A word captured after the start must carry the new run mark, which changes
+# one core_clk edge before the start. Its path may therefore take one core
+# period less the core tree's insertion beyond the capture registers' (595 ps
+# at most against about 100 ps), so it is held to 350 ps.
+set_max_delay -ignore_clock_latency 350 -from [get_cells {run_mark*}] -to [get_cells {u_cap_input.write_mark*}]
+
 # resets
 # Each raw reset asserts at once and is released through dcu_reset_sync in
 # its own domain, so it is bounded to one core_clk period and its hold cut.

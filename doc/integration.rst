@@ -236,6 +236,11 @@ cap_rst_n0..3  20 ns    capture side of channel N
 ring_rst_n     40 ns    ring side of every node
 =============  =======  ===================================================
 
+After a core reset, or a capture reset of a channel, the sequencer reaches
+READY only once the capture clock of each channel so reset has run for five
+cycles after the reset. A channel without a capture clock therefore keeps all
+four from running.
+
 In the scan shift mode every clock root runs at 100 MHz with ``scan_en`` held
 at 1. In functional use ``scan_en`` must be held at 0.
 

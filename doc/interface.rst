@@ -98,7 +98,10 @@ each channel when the channel has compared its programmed number of samples
 Sample i of a run (i = 0, 1, ...) in channel c is compared against entry
 i mod L of channel c, where L is the channel's pattern length (register
 PATTERN_LENGTH_c of the top). Both SAMPLE_COUNT and PATTERN_LENGTH are taken at
-the start of the run, so writes during a run act on the next one.
+the start of the run, so writes during a run act on the next one. A write whose
+reply has begun to leave its node before the trigger is sampled is used by that
+run. One whose last flit the node samples after the trigger is not. In between,
+either value may be used.
 
 Every compared sample of lane i mod 4 increments bin s of that lane's
 histogram. Readout returns the sum of the four lanes' copies of each bin. A lane
@@ -138,16 +141,24 @@ End of a run
 
 A channel ends its run when the last of SAMPLE_COUNT samples has been compared.
 A SAMPLE_COUNT of 0 ends the run at once with no samples. Samples of the last
-word beyond the count are not compared, and later words are discarded.
+word beyond the count are not compared, and later words are discarded. With
+the capture clock running and core_clk at its nominal frequency, ``seq_done``
+rises within one capture period plus 14 core cycles after the capture edge
+that accepts the last word that SAMPLE_COUNT needs, in the channel that
+accepts it last.
 
-An ABORT command ends the run in every channel. No new words are taken after
-it reaches the channel, words already taken are still compared and counted,
-and the results of the compared samples are kept. SAMPLES_COMPARED then says
-how many samples the results cover.
+An ABORT command ends the run in every channel. It reaches the channels at the
+second edge after it moves. A word that a channel has taken for the run up to
+that edge is compared, and no later word is. A channel takes a word at the
+edge at which it raises ``exp_req`` for it. The results of the compared samples
+are kept, and SAMPLES_COMPARED says how many samples they cover.
 
-When a capture clock stops, words accepted in its last two cycles may stay
-in the capture path until it runs again, so an ABORT after a stopped clock
-may leave up to two accepted words uncompared.
+When a capture clock stops, the word accepted at its last edge before the stop
+stays in the capture path until the clock runs again, so an ABORT after a
+stopped clock may leave that word uncompared. A clock that stops and runs again
+within one run loses no word. When the clock runs again outside the run in
+which the held word was accepted, between runs or in any later run, the word
+is discarded.
 
 A capture reset of a channel during its run ends that channel's run and sets
 its incomplete flag. The channel's results are then not defined beyond their
@@ -176,23 +187,34 @@ DONE       4      the run has ended in every channel
 An ARM command in IDLE, READY or DONE moves to ARMING and makes every channel
 clear its histograms (128 cycles), fail log, fail count, performance counters
 and flags. The capture store is not cleared. ARMING moves to READY once every
-channel is ready. While a channel's capture side is in reset, that channel is
-not ready, so the sequencer stays in ARMING or leaves READY for ARMING until it
-is ready again.
+channel is ready. With every capture side out of reset, that is 131 cycles
+after the ARM is carried out. While a channel's capture side is in reset, that
+channel is not ready, so the sequencer stays in ARMING or leaves READY for
+ARMING until it is ready again.
 
 ``seq_trigger`` is sampled during core reset too, so a level held high
 through the reset is not a trigger: it must be sampled low first. A trigger
 (defined in Start of a run) starts a run only when the sequencer is
 in READY, no upload command is in progress (a STORE whose data words have
 not all arrived, or a command waiting for the download) and the download is
-idle. Every other trigger is ignored and counted in IGNORED_TRIGGERS. An
-accepted trigger moves to RUNNING. RUNNING moves to DONE when every channel has
-ended its run.
+idle. The download is idle from the edge at which the last word of the last
+readout moves. Every other trigger is ignored and counted in IGNORED_TRIGGERS.
+An accepted trigger moves to RUNNING. RUNNING moves to DONE when every channel
+has ended its run.
+
+Against a trigger first sampled at edge t, a command that moves at edge t or
+earlier is taken before the trigger is judged (a STORE, READOUT or ARM of
+which a word moves at t is then still in progress, and the trigger is
+ignored), and one that moves after t meets RUNNING when the trigger is
+accepted. A command that moves
+before the edge at which ``seq_done`` rises meets RUNNING, and one that moves at
+that edge or later meets DONE. Both rules include ABORT.
 
 ``seq_done`` is high in DONE and low in every other state. ``seq_fail`` is high
 in DONE when any channel's fail count is not zero or its incomplete flag is
 set, and low otherwise. Both fall within two cycles after an ARM command is
-carried out, which is after every earlier readout has been sent. An ARM in ARMING restarts the clear.
+carried out, which is after every earlier readout has been sent. An ARM in
+ARMING restarts the clear.
 
 Upload stream
 -------------
@@ -220,23 +242,24 @@ Commands are carried out in the order received, with these rules.
   The upload stream therefore never waits for the end of a run.
 - A word with any other opcode is discarded and counted in DROPPED_COMMANDS,
   in any state.
-- A READOUT or ARM is carried out only after every earlier readout has been
-  sent completely on the download stream, within three cycles after the last
-  word of the earlier readouts has moved. Up to two such commands are
-  accepted and held in order while they wait, and a further word waits with
-  ``host_up_ready`` low. A command behind a held command is carried out after
-  it, in order. Arming therefore never clears results that an
-  earlier readout still has to send. (``host_up_ready`` cannot depend on the
-  word presented in the same cycle, since the port budgets leave no time for
-  that path, so the commands are held instead.)
+- A READOUT or ARM that waits for no earlier readout is carried out at the
+  first edge after it moves. Otherwise it is carried out only after every
+  earlier readout has been sent completely on the download stream, within
+  three cycles after the last word of the earlier readouts has moved. A word
+  of any kind that arrives while a READOUT or ARM waits is held behind it, and
+  with two words held ``host_up_ready`` is low. A command behind a held command
+  is carried out after it, in order. Arming therefore never clears results
+  that an earlier readout still has to send. (``host_up_ready`` cannot depend
+  on the word presented in the same cycle, since the port budgets leave no
+  time for that path, so the words are held instead.)
 - A discarded STORE counts once in DROPPED_COMMANDS, and its data words are
   not counted.
 - ABORT in RUNNING ends the run in every channel. In any other state it has
   no effect and is not counted.
-- ``host_up_ready`` is low while the core side is in reset, from the first
-  core_clk edge at which ``core_rst_n`` is low (at power-up too). It falls at
-  the first core_clk edge after ``core_rst_n`` falls, and a word that moves at
-  that edge is lost. Otherwise it is high except in the waits above.
+- ``host_up_ready`` falls at the first core_clk edge after ``core_rst_n`` falls
+  (at power-up too), and a word that moves at that edge is lost. It rises at
+  the third core_clk edge with ``core_rst_n`` high. Otherwise it is high except
+  in the waits above.
 
 Download stream
 ---------------
@@ -244,7 +267,10 @@ Download stream
 Each READOUT sends one header word and then its data words, with no other
 words between them. Readouts leave in the order they were commanded. The
 header is the command word with bits 15:0 set to the number of data words and
-all other bits outside 63:56, 49:48 and 41:40 set to 0.
+all other bits outside 63:56, 49:48 and 41:40 set to 0. It is valid from the
+edge at which its READOUT is carried out. While ``host_dn_ready`` is high, the
+first data word is valid within nine cycles after that edge, and each further
+word moves within two cycles after the one before it.
 
 =====  ===========  =====  ===================================================================
 Kind   Contents     Words  Data word w
@@ -258,18 +284,18 @@ Kind   Contents     Words  Data word w
                            STATUS, each in bits 31:0 with bits 63:32 zero
 =====  ===========  =====  ===================================================================
 
-A readout of a channel that is clearing waits until the clear has ended. A
-capture store word that no run has written since power-up reads as an
-undefined value.
+A readout of a channel that is clearing sends its header at once, and its data
+words follow when the clear has ended.
 
 Register ring
 -------------
 
 The ring connects the host to five nodes in a loop: the top's node (hop 0),
 then channels 0 to 3 (hops 1 to 4). Each node delays the flits it passes on by
-one ring_clk cycle. Everything moves in frames of three flits on consecutive
-ring_clk cycles with valid high: a header, then data bits 15:0, then data bits
-31:16.
+one ring_clk cycle, so a frame passes ``dcu_top`` from ``ring_in`` to
+``ring_out`` in five ring_clk cycles. Everything moves in frames of three
+flits on consecutive ring_clk cycles with valid high: a header, then data bits
+15:0, then data bits 31:16.
 
 =======  ===================================================================
 Bits     Header field
@@ -363,7 +389,9 @@ Address  Name              Access  Reset       Contents
 Channel states are IDLE (0), CLEAR (1), ARMED (2), RUN (3) and DONE (4). The
 channel is ready in ARMED while its capture side is out of reset. The flags
 (fail, incomplete, overflow), the counters and the fail log are cleared by an
-ARM and by core reset. Bit 7 is the capture side's reset as seen by the core side.
+ARM and by core reset. Bit 7 is the capture side's reset as seen by the core
+side. It rises within three cycles after ``cap_rst_nN`` falls and falls within
+three cycles after the capture side leaves reset (see Resets).
 
 Registers not listed read as an error reply. A register read during a run
 returns its value at the time of the access, and the order against the run's
@@ -380,8 +408,8 @@ The pins may be applied and released in any order and at any time.
 Pin             Minimum     What it clears
 ==============  ==========  ============================================================
 core_rst_n      20 ns       core side of the top and of every channel: sequencer, upload,
-                            download, registers, counters, flags; also the capture side of
-                            every channel, as for cap_rst_nN
+                            download, registers, counters, flags; it also holds the capture
+                            side of every channel in reset, as cap_rst_nN does
 cap_rst_nN      20 ns       capture side of channel N (port registers and FIFO write side)
 ring_rst_n      40 ns       ring side of every node (flits and the ring half of each
                             register access)
@@ -389,23 +417,36 @@ ring_rst_n      40 ns       ring side of every node (flits and the ring half of 
 
 20 ns is five periods of the slowest capture clock (250 MHz) and 40 ns four
 periods of ring_clk, with core_clk running at its nominal frequency. A reset is
-latched in its domain as soon as the pin falls, and the domain leaves reset
-only after its clock has run for two cycles with the pin high (three cycles on
-the capture side, so that the capture side's copy of the FIFO read pointer is
-current when it leaves reset). A capture reset
-applied while ``cap_clkN`` is stopped is therefore latched at once, and the
-capture registers are cleared when the clock runs again. Until then the channel's core
-side sees its capture side in reset, keeps the FIFO empty and does not report
-ready.
+latched in its domain as soon as the pin falls. The core and ring sides leave
+reset at the second edge of their clock with the pin high. The capture side is
+held in reset while its channel's core side is in reset, and it leaves reset
+only once the core side has seen the reset. With core_clk running at its
+nominal frequency, that is at its fifth cap_clk edge with the pin high, and
+after a core reset at its fifth cap_clk edge after the core side has left
+reset. A capture reset applied while ``cap_clkN`` is stopped is therefore
+latched at once, and the capture registers are cleared when the clock runs
+again. Until then the channel's core side sees its capture side in reset,
+keeps the FIFO empty and does not report ready.
+
+A core or capture reset applied while core_clk is stopped is latched at once
+too, and every capture side that it reaches stays in reset until core_clk runs
+again and the core side has seen the reset. The one exception is a capture
+reset that begins while the core side still holds the FIFO empty for an
+earlier one, which can end with core_clk stopped, since the FIFO is then
+empty already. A core reset takes effect on the core side at the first
+core_clk edge. After core_clk runs again, a channel may
+show its capture side in reset (STATUS bit 7) and not be ready for up to
+32 ns, with its capture clock at 250 MHz or faster.
 
 During and after each reset alone:
 
 - core reset: ``host_up_ready``, ``host_dn_valid``, ``seq_done`` and
   ``seq_fail`` are low, commands and triggers are not taken, capture words are
-  dropped, and ring requests get error replies. SRAM contents (expected store,
-  histograms, capture stores) are kept but the histograms and capture stores
-  are to be taken as undefined until the next ARM and run. The first upload
-  word can be accepted in the first cycle after ``host_up_ready`` rises.
+  dropped, and ring requests get error replies. The expected store keeps its
+  contents. The histograms are undefined until the next ARM clears them, and a
+  capture store word reads as undefined until a run writes it. The first
+  upload word can be accepted in the first cycle after ``host_up_ready``
+  rises.
 - capture reset of channel N: words on channel N are dropped, the channel's
   FIFO is emptied, the channel is not ready, and a run in the channel ends
   with the incomplete flag. The other channels and the top go on. The first
@@ -460,10 +501,16 @@ word pointer of the channel starts at 0 with each run and wraps after
 PATTERN_LENGTH / 8 words.
 
 ``rdo_cmd_ready`` is high for one cycle at a time, and a command waits while
-the channel is clearing or in a run. ``sts_ready`` and ``sts_done`` fall at
-the second core_clk edge after ``ctl_arm``. Words after the last one that a
-run needs, or after an abort, are discarded at up to one per cycle.
+the channel is clearing or in a run. ``rdo_valid``, ``rdo_data`` and
+``rdo_last`` keep the stream rule of the top's streams. ``sts_ready`` and
+``sts_done`` fall at the second core_clk edge after ``ctl_arm``, and
+``sts_fail`` at the fourth. ``sts_ready`` falls at the second core_clk edge
+after ``ctl_start``. Words after the last one that a run needs, or after an
+abort, are discarded at up to one per cycle.
 
-``ctl_start`` and ``ctl_abort`` reach all four channels in the same cycle.
-``ctl_arm`` is sent only outside a run, and ``ctl_start`` only when every
-channel reports ready.
+``ctl_start`` and ``ctl_abort`` reach all four channels in the same cycle. A
+run starts at the edge after the one that samples ``ctl_start``, and the
+bounds of Start of a run count from that edge. ``ctl_arm`` is sent only
+outside a run, when no readout command waits and the last word of every
+readout has been taken, and ``ctl_start`` only when every channel reports
+ready.

@@ -40,9 +40,14 @@ module dcu_channel #(
   logic                capture_running;
   logic                capture_reset;
   logic                read_hold;
+  logic                read_held;
+  logic                run_mark;
+  logic                run_end;
 
   logic                write;
   logic [63:0]         write_data;
+  logic                write_mark;
+  logic                write_stale;
   logic                full;
   logic                overflow_toggle;
 
@@ -104,25 +109,29 @@ module dcu_channel #(
   dcu_reset_sync u_core_reset (
     .clk   (core_clk),
     .rst_n (core_rst_n),
+    .seen  (1'b1),
     .reset (core_reset)
   );
 
-  // Three stages, because the pointers and the overflow toggle are reset only
-  // at the first capture edge in reset. The capture side's copy of the read
-  // pointer is then current before it leaves reset, and the core side sees the
-  // reset write pointer before it sees the reset end, also with a core clock
-  // less than twice the capture clock.
+  // The capture side is held in reset while its core side is, and leaves a
+  // reset only once the core side shows that it has emptied the FIFO
+  // (read_held), also when core_clk was stopped through the whole reset. The
+  // three release stages let the capture side's copy of the read pointer
+  // settle before the first write.
   dcu_reset_sync #(
-    .STAGES (3)
+    .STAGES    (3),
+    .HANDSHAKE (1'b1)
   ) u_cap_reset (
     .clk   (cap_clk),
-    .rst_n (cap_rst_n && core_rst_n),
+    .rst_n (cap_rst_n && !core_reset),
+    .seen  (read_held),
     .reset (cap_reset)
   );
 
   dcu_reset_sync u_ring_reset (
     .clk   (ring_clk),
     .rst_n (ring_rst_n),
+    .seen  (1'b1),
     .reset (ring_reset)
   );
 
@@ -135,15 +144,24 @@ module dcu_channel #(
   assign capture_reset = !capture_running;
   assign read_hold = core_reset || capture_reset;
 
+  // set at the edge that clears the read side's pointers
+  always_ff @(posedge core_clk) begin
+    read_held <= read_hold;
+  end
+
   // capture side
   dcu_cap_input u_cap_input (
     .cap_clk         (cap_clk),
     .cap_reset       (cap_reset),
     .cap_valid       (cap_valid),
     .cap_data        (cap_data),
+    .run_mark        (run_mark),
+    .run_end         (run_end),
     .full            (full),
     .write           (write),
     .write_data      (write_data),
+    .write_mark      (write_mark),
+    .write_stale     (write_stale),
     .overflow_toggle (overflow_toggle)
   );
 
@@ -155,9 +173,12 @@ module dcu_channel #(
     .cap_reset  (cap_reset),
     .write      (write),
     .write_data (write_data),
+    .write_mark  (write_mark),
+    .write_stale (write_stale),
     .full       (full),
     .core_clk   (core_clk),
     .read_hold  (read_hold),
+    .run_mark   (run_mark),
     .available  (available),
     .take       (take),
     .take_keep  (take_keep),
@@ -320,6 +341,8 @@ module dcu_channel #(
     .clearing         (clearing),
     .clear_address    (clear_address),
     .run_start        (run_start),
+    .run_mark         (run_mark),
+    .run_end          (run_end),
     .running          (running),
     .stop             (stop),
     .busy             (busy),

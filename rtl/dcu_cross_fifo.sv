@@ -7,10 +7,13 @@ module dcu_cross_fifo #(
   input  logic        cap_reset,
   input  logic        write,
   input  logic [63:0] write_data,
+  input  logic        write_mark,
+  input  logic        write_stale,
   output logic        full,
 
   input  logic        core_clk,
   input  logic        read_hold,
+  input  logic        run_mark,
   output logic        available,
   input  logic        take,
   input  logic        take_keep,
@@ -56,10 +59,14 @@ module dcu_cross_fifo #(
   logic [INDEX_WIDTH-1:0] write_code;
   logic [INDEX_WIDTH-1:0] release_code_sync;
   logic [DEPTH-1:0]       entry_clock;
-  logic [63:0]            entry_data [DEPTH];
+  logic [65:0]            entry_data [DEPTH];
 
   logic [INDEX_WIDTH-1:0] write_code_sync;
   logic [INDEX_WIDTH-1:0] take_index;
+  logic [ENTRY_WIDTH-1:0] take_entry;
+  logic                   filled;
+  logic                   stale;
+  logic                   advance;
   logic [2:0]             fetch;
   logic [2:0]             fetch_keep;
   logic [2:0]             fetch_last;
@@ -95,7 +102,7 @@ module dcu_cross_fifo #(
 
   // entries, each behind its own clock gate
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic [63:0] word;
+    logic [65:0] word;
 
     dcu_clock_gate u_gate (
       .clk     (cap_clk),
@@ -105,7 +112,7 @@ module dcu_cross_fifo #(
     );
 
     always_ff @(posedge entry_clock[i]) begin
-      word <= write_data;
+      word <= {write_stale, write_mark, write_data};
     end
 
     assign entry_data[i] = word;
@@ -120,13 +127,19 @@ module dcu_cross_fifo #(
     .q   (write_code_sync)
   );
 
-  assign available = !read_hold && gray_decode(write_code_sync) != take_index;
+  // A word written as stale, or whose mark is not the current run's, was
+  // captured before the run started, and is dropped here without being offered.
+  assign filled = gray_decode(write_code_sync) != take_index;
+  assign stale = entry_data[take_entry][65] || entry_data[take_entry][64] != run_mark;
+  assign available = !read_hold && filled && !stale;
+  assign advance = take || (!read_hold && filled && stale);
 
   // A word taken at edge r is read in the cycle after r + 2 and reaches
   // read_data at r + 3, when its entry is released to the write side.
   always_ff @(posedge core_clk) begin
     if (read_hold) begin
       take_index <= '0;
+      take_entry <= '0;
       fetch <= '0;
       fetch_keep <= '0;
       release_entry <= '0;
@@ -134,10 +147,11 @@ module dcu_cross_fifo #(
       release_code <= gray_encode('0);
       read_valid <= 1'b0;
     end else begin
-      if (take) begin
+      if (advance) begin
         take_index <= next_index(take_index);
+        take_entry <= next_entry(take_entry);
       end
-      fetch <= {fetch[1:0], take};
+      fetch <= {fetch[1:0], advance};
       fetch_keep <= {fetch_keep[1:0], take && take_keep};
       read_valid <= fetch_keep[2];
       if (fetch[2]) begin
@@ -151,7 +165,7 @@ module dcu_cross_fifo #(
 
   always_ff @(posedge core_clk) begin
     if (fetch_keep[2]) begin
-      read_data <= entry_data[release_entry];
+      read_data <= entry_data[release_entry][63:0];
       read_last <= fetch_last[2];
     end
   end

@@ -22,6 +22,8 @@ module dcu_csr (
   output logic        clearing,
   output logic [6:0]  clear_address,
   output logic        run_start,
+  output logic        run_mark,
+  output logic        run_end,
   output logic        running,
   output logic        stop,
   output logic        busy,
@@ -76,6 +78,23 @@ module dcu_csr (
 
   assign arm = arm_pending && state != RUN;
   assign run_start = start_pending && state == ARMED;
+
+  // The run mark changes at the edge that samples a ctl_start which starts a
+  // run, one edge ahead of run_start, so that every word captured after the
+  // start carries the new mark despite the crossing's delay.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      run_mark <= 1'b0;
+    end else if (ctl_start && state_next == ARMED) begin
+      run_mark <= !run_mark;
+    end
+  end
+
+  // a pulse as the run ends, which marks every word then held on the capture
+  // side as stale, however many runs pass before it reaches the FIFO
+  always_ff @(posedge clk) begin
+    run_end <= !reset && state == RUN && state_next != RUN;
+  end
   assign clearing = state == CLEAR;
   assign running = state == RUN;
   assign busy = clearing || running || arm_pending || start_pending;

@@ -94,12 +94,14 @@ module dcu_top (
   dcu_reset_sync u_core_reset_sync (
     .clk   (core_clk),
     .rst_n (core_rst_n),
+    .seen  (1'b1),
     .reset (core_reset)
   );
 
   dcu_reset_sync u_ring_reset_sync (
     .clk   (ring_clk),
     .rst_n (ring_rst_n),
+    .seen  (1'b1),
     .reset (ring_reset)
   );
 

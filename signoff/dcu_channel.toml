@@ -95,6 +95,27 @@ from = ["core_rst_n", "cap_rst_n", "ring_rst_n"]
 reason = "raw reset pins, released through dcu_reset_sync in each domain"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage"]
+reason = "the core side's synchronized reset holds the capture side's reset chain, which releases it through its own stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["read_held"]
+gated_by = ["u_core_reset.stage"]
+reason = "the core side's acknowledge of a capture reset, into the two seen stages of the capture reset chain, which the chain's own reset clears"
+
+[[crossing]]
+scheme = "other"
+from = ["run_end"]
+reason = "the pulse as a run ends clears the capture side's fresh flag at once, which the FIFO entry takes as data a capture edge later; a word captured during the pulse is discarded in either case, since no run is taking words"
+
+[[crossing]]
+scheme = "other"
+from = ["run_mark"]
+reason = "the run mark is sampled once at the capture edge and stored with the word in its FIFO entry, a capture period later; a word at the mark's change may carry either value, which the start-of-run bounds allow"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_fifo.u_write_sync.d", "u_fifo.release_code"]
 reason = "write and release pointers of the crossing FIFO, in a code that changes one bit per step"

@@ -913,6 +913,7 @@ module dcu_tb;
   int unsigned run_count [4] = '{default: 0};
   int run_result [4] = '{default: RESULT_COMPLETE};
   bit run_gated = 1'b0;
+  int sample_zero_index [4] = '{default: -1};
   realtime run_start_time = 0.0;
   longint run_trigger_edge = 0;
   int done_before = 0;
@@ -961,6 +962,7 @@ module dcu_tb;
       run_length[c] = pattern_entries(model_pattern_length[c]);
       run_count[c] = model_sample_count[c];
       run_result[c] = RESULT_COMPLETE;
+      sample_zero_index[c] = -1;
     end
     run_gated = gated;
     wait_upload_idle();
@@ -1133,7 +1135,9 @@ module dcu_tb;
     int high_index;
     low_index = first_index_from(c, run_start_time - 2.0 * cap_period[c] - 3.0 * core_period);
     high_index = first_index_from(c, run_start_time + 0.0001);
-    if (run_gated) begin
+    if (sample_zero_index[c] >= 0) begin
+      candidates.push_back(sample_zero_index[c]);
+    end else if (run_gated) begin
       candidates.push_back(run_resume[c]);
     end else begin
       for (int k = low_index; k <= high_index && k < log_data[c].size(); k++) begin
@@ -1451,7 +1455,7 @@ module dcu_tb;
       end
     join_none
     case (test_name)
-      "workload", "peak", "resets", "crossings", "compare", "phase", "histogram", "trigger", "abort", "readout", "ring": test_go = 1'b1;
+      "workload", "peak", "resets", "crossings", "compare", "phase", "histogram", "trigger", "abort", "readout", "ring", "stopped": test_go = 1'b1;
       default: abandon($sformatf("unknown test %s", test_name));
     endcase
   end
@@ -1469,5 +1473,6 @@ module dcu_tb;
   initial begin wait (test_go); if (test_name == "abort") begin test_abort(); finish_bench(); end end
   initial begin wait (test_go); if (test_name == "readout") begin test_readout(); finish_bench(); end end
   initial begin wait (test_go); if (test_name == "ring") begin test_ring(); finish_bench(); end end
+  initial begin wait (test_go); if (test_name == "stopped") begin test_stopped(); finish_bench(); end end
 
 endmodule

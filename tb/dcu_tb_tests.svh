@@ -10,6 +10,7 @@
       run_length[c] = pattern_entries(model_pattern_length[c]);
       run_count[c] = model_sample_count[c];
       run_result[c] = RESULT_COMPLETE;
+      sample_zero_index[c] = -1;
     end
     run_gated = gated;
   endfunction
@@ -1343,4 +1344,258 @@
       set_sample_counts(1024, 1024, 1024, 1024);
       run_and_check(1'b1, 1 << KIND_FAIL_LOG);
     end
+  endtask
+
+  // stops cap_clkN low a fraction of a period after the next rising edge that accepts a word
+  task automatic stop_capture_after_word(int c, real fraction, output int held);
+    int seen;
+    do begin
+      seen = log_data[c].size();
+      @(posedge cap_clk[c]);
+      #0.01;
+    end while (log_data[c].size() == seen);
+    held = log_data[c].size() - 1;
+    #(fraction * cap_period[c] - 0.01);
+    cap_running[c] = 1'b0;
+  endtask
+
+  task automatic wait_words_after_start(int c, int words);
+    int first = first_index_from(c, run_start_time);
+    while (log_data[c].size() < first + words) begin
+      @(posedge cap_clk[c]);
+      #0.01;
+    end
+  endtask
+
+  // runs cap_clkN again; its first rising edge comes at once and accepts the word returned
+  function automatic int run_capture_clock(int c);
+    int resumed = log_data[c].size();
+    cap_running[c] = 1'b1;
+    sample_zero_index[c] = resumed;
+    return resumed;
+  endfunction
+
+  // a word held in the capture path by a stopped clock must not become sample 0 of a later run
+  function automatic void check_resumed_word(int c, int held, int resumed, string when);
+    bit [63:0] word = got[c][KIND_CAPTURE][0];
+    if (word == log_data[c][held]) begin
+      fail($sformatf("channel %0d capture word 0 is %h, the word accepted at %0.3f ns just before its clock stopped %s; due is %h, the first word accepted after the clock ran again at %0.3f ns",
+                     c, word, log_time[c][held], when, log_data[c][resumed], log_time[c][resumed]));
+    end else if (word != log_data[c][resumed]) begin
+      fail($sformatf("channel %0d capture word 0 is %h; due is %h, the first word accepted after the clock ran again at %0.3f ns", c, word, log_data[c][resumed], log_time[c][resumed]));
+    end
+    if (word != log_data[c][resumed]) void'(compare_channel(c, resumed, run_count[c], 4'hF & ~(1 << KIND_CAPTURE), 1'b1));
+  endfunction
+
+  // a core reset whose edges the bench cannot see, because core_clk is stopped; the bench's own
+  // reset steps are taken here, and its first three edges after the clock runs again are not judged
+  task automatic core_reset_unclocked(realtime length);
+    #0.013;
+    core_rst_n = 1'b0;
+    model_core_reset();
+    core_reset_seen();
+    #(length);
+    core_rst_n = 1'b1;
+    core_high_edges = 3;
+  endtask
+
+  task automatic run_core_clock();
+    core_running = 1'b1;
+    for (int c = 0; c < 4; c++) doubt_until[c] = $realtime + 3.0 * cap_period[c] + 6.0 * core_period;
+  endtask
+
+  task automatic reset_all_running();
+    fork
+      core_reset(20.0);
+      cap_reset(0, 20.0);
+      cap_reset(1, 20.0);
+      cap_reset(2, 20.0);
+      cap_reset(3, 20.0);
+    join
+    expect_ready_after_reset();
+    wait_cycles(10);
+  endtask
+
+  task automatic expect_channels_idle(string why);
+    for (int c = 0; c < 4; c++) ring_expect(c + 1, CHANNEL_STATUS, 32'h0, $sformatf("channel %0d STATUS %s", c, why));
+    ring_expect(0, TOP_STATUS, 32'h0, $sformatf("top STATUS %s", why));
+  endtask
+
+  // resets met by a stopped core clock, and capture clocks that stop around and within runs
+  task automatic test_stopped();
+    bit [31:0] value;
+    int held [4];
+    int resumed [4];
+    realtime stopped_at;
+
+    // every pin is released before the first core_clk edge, with capture words at every capture edge
+    stage = "core clock started after the resets";
+    core_running = 1'b0;
+    #0.1;
+    core_rst_n = 1'b0;
+    cap_rst_n = 4'h0;
+    ring_rst_n = 1'b0;
+    #(30.0);
+    ring_rst_n = 1'b1;
+    cap_rst_n = 4'hF;
+    #(3.3);
+    core_rst_n = 1'b1;
+    core_high_edges = 3;
+    #(250.0);
+    run_core_clock();
+    expect_ready_after_reset();
+    wait_cycles(52);
+    expect_channels_idle("60 cycles after the core clock started");
+    store_all_random();
+    set_sample_counts(1024, 1024, 1024, 1024);
+    run_and_check(1'b0);
+
+    // core reset with core_clk stopped: the words that arrive meanwhile are dropped and set no flag
+    for (int k = 0; k < 2; k++) begin
+      stage = $sformatf("core reset %0d with the core clock stopped", k);
+      if (k == 1) cap_period = '{4.0, 2.5, 1.8182, 3.3};
+      wait_cycles(20);
+      core_running = 1'b0;
+      #(5.0);
+      core_reset_unclocked(30.0 + 20.0 * real'(k));
+      #(200.0 + 200.0 * real'(k));
+      run_core_clock();
+      wait_cycles(60);
+      if (!host_up_ready) fail("host_up_ready low 60 cycles after the core clock ran again");
+      expect_channels_idle("60 cycles after the core clock ran again");
+    end
+    set_sample_counts(1024, 1024, 1024, 1024);
+    run_and_check(1'b0);
+    cap_period = '{default: 1.8182};
+
+    // capture reset with core_clk stopped and a trigger in the first cycles after it runs again:
+    // the trigger may be ignored or the run may end incomplete, but no word from before the reset is compared
+    for (int k = 0; k < 5; k++) begin
+      bit accepted;
+      int n = k % 4;
+      int edge_after = (k < 4) ? 1 + k / 2 : 6;
+      stage = $sformatf("capture reset %0d with the core clock stopped, trigger at edge %0d", n, edge_after);
+      reset_all_running();
+      set_sample_counts(512, 512, 512, 512);
+      arm();
+      wait_ready();
+      wait_cycles(10 + 13 * k);
+      gate_armed = 1'b0;
+      for (int c = 0; c < 4; c++) cap_gap[c] = 1'b1;
+      wait_cycles(30);
+      snapshot_run(1'b1);
+      done_before = done_count;
+      trigger_mode = TRIGGER_OPEN;
+      trigger_hold = 1;
+      trigger_at = cycle + 1 + edge_after;
+      @(core_tick);
+      core_running = 1'b0;
+      #(3.0);
+      cap_reset(n, 20.0 + 10.0 * real'(n));
+      #(50.0 - 10.0 * real'(n));
+      core_running = 1'b1;
+      while (trigger_at >= 0) @(core_tick);
+      run_start_time = start_time;
+      run_trigger_edge = trigger_edge;
+      wait_cycles(200);
+      ring_read(0, TOP_STATUS, value);
+      accepted = done_count != done_before || value[2:0] == 3'(STATE_RUNNING) || value[2:0] == 3'(STATE_DONE);
+      if (accepted) note($sformatf("trigger at core edge %0d after the clock ran again was accepted", edge_after));
+      else note($sformatf("trigger at core edge %0d after the clock ran again was ignored", edge_after));
+      if (!accepted) begin
+        run_pending = 1'b0;
+        expected_ignored++;
+        wait_ready();
+        start_run(1'b1);
+      end
+      wait_done(run_cycles_estimate());
+      if (accepted) begin
+        ring_read(n + 1, CHANNEL_STATUS, value);
+        if (value[5]) run_result[n] = RESULT_INCOMPLETE;
+        note($sformatf("channel %0d STATUS %h after the run", n, value));
+      end
+      check_run(4'hF);
+      expect_counters(expected_ignored, expected_dropped);
+    end
+
+    // a word accepted just before cap_clk1 stopped is held until it runs again in the next run
+    stage = "capture clock stopped in a run";
+    reset_all_running();
+    cap_period = '{1.8182, 2.2, 4.0, 2.9};
+    store_all_random();
+    for (int c = 0; c < 4; c++) set_pattern_length(c, 32'h800);
+    set_sample_counts(2048, 2048, 2048, 2048);
+    arm();
+    wait_ready();
+    start_run(1'b0);
+    wait_words_after_start(1, 30);
+    stop_capture_after_word(1, 0.3, held[1]);
+    stopped_at = $realtime;
+    note($sformatf("cap_clk1 stopped after word %0d of the run, %h, accepted at %0.3f ns", held[1] - first_index_from(1, run_start_time) + 1, log_data[1][held[1]], log_time[1][held[1]]));
+    wait_cycles(300);
+    wait_abort_taken();
+    wait_done(400);
+    run_result = '{default: RESULT_PARTIAL};
+    check_run();
+    check_stopped_channel(1, stopped_at, got[1][KIND_COUNTERS][1][31:0]);
+
+    // cap_clk1 runs again 100 cycles into the run, and cap_clk0 stops and runs again within it
+    stage = "run after a capture clock stopped in the last run";
+    arm();
+    wait_ready();
+    start_run(1'b0);
+    fork
+      begin
+        wait_cycles(100);
+        resumed[1] = run_capture_clock(1);
+      end
+      begin
+        wait_words_after_start(0, 40);
+        stop_capture_after_word(0, 0.2, held[0]);
+        wait_cycles(150);
+        cap_running[0] = 1'b1;
+      end
+    join
+    wait_done(run_cycles_estimate() + 300);
+    check_run(4'hF);
+    check_resumed_word(1, held[1], resumed[1], "in the previous run");
+
+    stage = "capture clock stopped in DONE";
+    set_sample_counts(1024, 1024, 1024, 1024);
+    stop_capture_after_word(2, 0.1, held[2]);
+    wait_cycles(40);
+    arm();
+    wait_ready();
+    start_run(1'b0);
+    wait_cycles(100);
+    resumed[2] = run_capture_clock(2);
+    wait_done(run_cycles_estimate() + 300);
+    check_run(4'hF);
+    check_resumed_word(2, held[2], resumed[2], "after the previous run");
+
+    // the held words must also stay out of a run that starts after a second run start
+    stage = "capture clocks stopped across two run starts";
+    set_sample_counts(512, 512, 512, 512);
+    for (int c = 0; c < 4; c++) stop_capture_after_word(c, 0.15 + 0.1 * c, held[c]);
+    arm();
+    wait_ready();
+    start_run(1'b0);
+    wait_cycles(1500);
+    wait_abort_taken();
+    wait_done(400);
+    run_result = '{default: RESULT_PARTIAL};
+    check_run();
+    for (int c = 0; c < 4; c++) begin
+      if (got[c][KIND_COUNTERS][1] != 64'h0) fail($sformatf("channel %0d compared %0d samples in a run in which its clock never ran", c, got[c][KIND_COUNTERS][1]));
+    end
+    arm();
+    wait_ready();
+    start_run(1'b0);
+    wait_cycles(100);
+    for (int c = 0; c < 4; c++) resumed[c] = run_capture_clock(c);
+    wait_done(run_cycles_estimate() + 300);
+    check_run(4'hF);
+    for (int c = 0; c < 4; c++) check_resumed_word(c, held[c], resumed[c], "two run starts earlier");
+    cap_period = '{default: 1.8182};
+    expect_counters(expected_ignored, expected_dropped);
   endtask

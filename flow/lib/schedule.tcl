@@ -126,18 +126,44 @@ proc tune_macro_pin {iterm target} {
         break
       }
     }
+    # The estimate above takes the present tap's wire for every net, so a
+    # nearer net that drives later can still serve where it has a shorter
+    # wire. Every net in reach is tried before the pin is left late.
     if {$tap eq ""} {
+      set best $current
       $input disconnect
       $input connect $current
       estimate_parasitics -placement
-      set tap $current
-      utl::warn FLW 31 "no tree net within $tap_distance_um um of [iterm_name $iterm] lets it arrive by [format %.1f $target] ps"
+      set best_arrival [sink_arrival $pin ss]
+      foreach net [tree_nets $clock] {
+        if {$net eq $current || [net_distance $net $pin_x $pin_y] > [dbu $tap_distance_um]} {
+          continue
+        }
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        set arrival [sink_arrival $pin ss]
+        if {$arrival < $best_arrival} {
+          set best $net
+          set best_arrival $arrival
+        }
+      }
+      $input disconnect
+      $input connect $best
+      estimate_parasitics -placement
+      set tap $best
+      if {$best_arrival > $target + $schedule_tolerance_ps / 2.0} {
+        utl::warn FLW 31 "no tree net within $tap_distance_um um of [iterm_name $iterm] lets it arrive by [format %.1f $target] ps"
+      }
     }
   }
+  set delays {}
   while {[sink_arrival $pin ss] < $target - $schedule_tolerance_ps / 2.0} {
     delay_driver $head
     set head [[driver_iterm [[$head findITerm A] getNet]] getInst]
+    lappend delays $head
   }
+  trim_delays $delays $pin $target
   puts [format "schedule: %s from %s, %.1f ps at SS against %.1f ps" \
     [iterm_name $iterm] [$tap getName] [sink_arrival $pin ss] $target]
 }
@@ -163,6 +189,20 @@ proc tree_nets {clock} {
 # Registers on a branch of their own are moved together, by delay buffers
 # ahead of the branch's driver; every register on the branch must be scheduled
 # to the same target.
+# A delay buffer moves a pin by more than the tolerance, so an overshoot is
+# trimmed by taking delay buffers to the faster flavour.
+proc trim_delays {delays pins target} {
+  global schedule_tolerance_ps schedule_delay
+  set faster [[ord::get_db] findMaster [string map {_L _SL} $schedule_delay]]
+  foreach delay $delays {
+    if {[mean_arrival $pins ss] <= $target + $schedule_tolerance_ps / 2.0} {
+      break
+    }
+    $delay swapMaster $faster
+    estimate_parasitics -placement
+  }
+}
+
 proc offset_branch {pins target} {
   global schedule_tolerance_ps
   set nets [lsort -unique [lmap pin $pins {[[sta::sta_to_db_pin $pin] getNet] getName}]]
@@ -177,10 +217,13 @@ proc offset_branch {pins target} {
   if {[mean_arrival $pins ss] > $target + $schedule_tolerance_ps / 2.0} {
     utl::error FLW 34 "branch [$net getName] arrives at [format %.1f [mean_arrival $pins ss]] ps, after its target of [format %.1f $target] ps"
   }
+  set delays {}
   while {[mean_arrival $pins ss] < $target - $schedule_tolerance_ps / 2.0} {
     delay_driver $driver
     set driver [[driver_iterm [[$driver findITerm A] getNet]] getInst]
+    lappend delays $driver
   }
+  trim_delays $delays $pins $target
   puts [format "schedule: branch %s, %.1f ps at SS against %.1f ps" [$net getName] [mean_arrival $pins ss] $target]
 }
 
@@ -242,6 +285,24 @@ foreach row $skew_schedule {
   set pattern [lindex $row 0]
   foreach iterm [row_macro_iterms [row_sinks $pattern] $pattern] {
     tune_macro_pin $iterm [dict get $targets $pattern]
+  }
+}
+
+# Legalization moves a macro pin's buffer by a few ps, mostly later, so a pin
+# that still arrives after its target takes the faster flavour of the buffer
+# beside it.
+set faster_driver [[ord::get_db] findMaster [string map {_L _SL} $schedule_driver]]
+foreach row $skew_schedule {
+  set pattern [lindex $row 0]
+  foreach iterm [row_macro_iterms [row_sinks $pattern] $pattern] {
+    set pin [sta_pin $iterm]
+    set head [[driver_iterm [$iterm getNet]] getInst]
+    if {[sink_arrival $pin ss] > [dict get $targets $pattern] && [[$head getMaster] getName] eq $schedule_driver} {
+      $head swapMaster $faster_driver
+      estimate_parasitics -placement
+      puts [format "schedule: %s on a faster buffer, %.1f ps at SS against %.1f ps" \
+        [iterm_name $iterm] [sink_arrival $pin ss] [dict get $targets $pattern]]
+    }
   }
 }
 

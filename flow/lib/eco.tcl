@@ -191,6 +191,25 @@ if {$round > 1} {
 }
 set figures [eco_figures]
 puts "stage 12_eco round $round before: [eco_summary $figures]"
+
+# Markers that the route stage's last iterations could not clear (one metal
+# spacing at a macro edge in the release 1.3 partition) have their nets routed
+# again from the guides here, where a short route starts from them afresh.
+set marker_nets {}
+if {$round == 1 && [file exists $build/11_route.drc.rpt]} {
+  set report [open $build/11_route.drc.rpt]
+  foreach line [split [read $report] \n] {
+    foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+      if {$name ni $marker_nets} {
+        lappend marker_nets $name
+      }
+    }
+  }
+  close $report
+  if {[llength $marker_nets] > 0} {
+    puts "eco: [llength $marker_nets] nets at the route stage's markers are routed again: [join $marker_nets { }]"
+  }
+}
 if {$round == 1} {
   report_corners 12_eco.before
   report_worst_paths $build/12_eco.before.paths.txt
@@ -367,7 +386,7 @@ set clock_pending [expr {[file exists $clock_script]
   && ($round == 1 || ([info exists ::env(ECO_CLOCK_AGAIN)] && $::env(ECO_CLOCK_AGAIN)))}]
 set clock_changes 0
 
-if {$round <= $eco_rounds && ($clock_pending || ![eco_met $figures])} {
+if {$round <= $eco_rounds && ($clock_pending || ![eco_met $figures] || [llength $marker_nets] > 0)} {
   set start [clock seconds]
   set cells [cell_snapshot]
   set terminals [net_terminals]
@@ -425,6 +444,11 @@ if {$round <= $eco_rounds && ($clock_pending || ![eco_met $figures])} {
   set reroute {}
   dict for {name terms} [net_terminals] {
     if {![dict exists $terminals $name] || [dict get $terminals $name] ne $terms} {
+      dict set reroute $name 1
+    }
+  }
+  foreach name $marker_nets {
+    if {[$block findNet $name] ne "NULL"} {
       dict set reroute $name 1
     }
   }

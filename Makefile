@@ -211,8 +211,8 @@ FLAT_TIMED = --netlist dcu_top=$(TOP_RUN)/layout/final.v --netlist dcu_channel=$
   --parasitics dcu_top=$(TOP_RUN)/parasitics --parasitics dcu_channel=$(CHANNEL_RUN)/parasitics
 level_views = --view SS=build/$(1)/$(1).ss.lib --view FF=build/$(1)/$(1).ff.lib
 TIMING_CHECKS = insertion skew schedule port_skew clock_slew
-SIGNOFF_STEPS_dcu_channel = run utilization hold_buffers slvt scan_shift floorplan $(TIMING_CHECKS) views
-SIGNOFF_STEPS_dcu_top = run utilization hold_buffers slvt scan_shift floorplan xprop flat_timing grid_joins $(TIMING_CHECKS) views
+SIGNOFF_STEPS_dcu_channel = run utilization hold_buffers slvt scan_shift scan_swap floorplan $(TIMING_CHECKS) views
+SIGNOFF_STEPS_dcu_top = run utilization hold_buffers slvt scan_shift scan_swap floorplan xprop flat_timing grid_joins $(TIMING_CHECKS) views
 SIGNOFF_STEPS = $(foreach level,dcu_channel dcu_top,$(addprefix signoff-$(level)-,$(SIGNOFF_STEPS_$(level))))
 .PHONY: signoff release $(SIGNOFF_STEPS)
 
@@ -260,6 +260,12 @@ signoff-dcu_channel-scan_shift:
 
 signoff-dcu_top-scan_shift:
 	$(call step,$(OWN),$@,$(PYTHON) scripts/checks/scan_shift.py --netlist $(CHANNEL_RUN)/layout/final.v $(TOP_RUN)/layout/final.v,keep going)
+
+# The sign-off command's rtl check cannot pair the partition's merged registers
+# once scan flops are in (signoff/pending), and passes on the database just
+# before the swap, so this step shows that the swap changes nothing else.
+signoff-dcu_channel-scan_swap signoff-dcu_top-scan_swap:
+	$(call step,$(OWN),$@,$(ODB_PYTHON) scripts/checks/scan_swap.py build/$(word 2,$(subst -, ,$@))/3_pdn.odb build/$(word 2,$(subst -, ,$@))/4_scan.odb,keep going)
 
 # the floorplan targets hold for the placed database, before the tree and repair
 signoff-dcu_channel-floorplan signoff-dcu_top-floorplan:

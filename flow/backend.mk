@@ -37,7 +37,7 @@ $(call openroad_stage,$(1),schedule,8_schedule.odb,build/$(1)/8_cts.odb,$$(BACKE
 $(call openroad_stage,$(1),repair,9_repair.odb,build/$(1)/8_schedule.odb,$$(REPAIR_INPUTS_$(1)))
 $(call openroad_stage,$(1),grt,10_grt.odb,build/$(1)/9_repair.odb,$$(REPAIR_INPUTS_$(1)))
 $(call openroad_stage,$(1),route,11_route.odb,build/$(1)/10_grt.odb,$$(BACKEND_INPUTS_$(1)))
-$(call openroad_stage,$(1),eco,12_eco.odb,build/$(1)/11_route.odb,$$(REPAIR_INPUTS_$(1)) flow/lib/extract.tcl $$(wildcard flow/$(1)/eco_clock.tcl))
+$(call openroad_stage,$(1),eco,12_eco.odb,build/$(1)/11_route.odb,$$(REPAIR_INPUTS_$(1)) flow/lib/extract.tcl $$(wildcard flow/$(1)/eco_clock.tcl flow/$(1)/eco_flavours.tcl))
 $(call openroad_stage,$(1),final,final.odb,build/$(1)/12_eco.odb,$$(BACKEND_INPUTS_$(1)))
 build/$(1)/final.def build/$(1)/final.v: build/$(1)/final.odb ;
 

@@ -35,9 +35,10 @@ def step(command, log, **environment):
 
 
 def prepare(refresh):
-    if refresh or not (BASE / "dcu_channel.7_place.odb").is_file():
+    stages = ("7_place", "4_scan", "3_pdn")
+    if refresh or not all((BASE / f"dcu_channel.{stage}.odb").is_file() for stage in stages):
         BASE.mkdir(parents=True, exist_ok=True)
-        for stage in ("7_place", "4_scan"):
+        for stage in stages:
             shutil.copy2(ROOT / "build" / "dcu_channel" / f"{stage}.odb", BASE / f"dcu_channel.{stage}.odb")
         shutil.rmtree(TRIAL, ignore_errors=True)
         shutil.rmtree(TOP, ignore_errors=True)
@@ -157,6 +158,9 @@ def cases(signoff):
         ("views", "the top's view at FF with a line that is not Liberty", "error", views("dcu_top", ff=BAD / "dcu_top.ff.garbled.lib")),
         ("xprop", "the RTL", "pass", python + [CHECKS / "xprop.py"]),
         ("xprop", "sequencer state without reset", "fail", python + [CHECKS / "xprop.py", "--patch", CASES / "xprop_state_reset.patch"]),
+        ("scan_swap", "partition's scan swap", "pass", ODB_PYTHON + [CHECKS / "scan_swap.py", BASE / "dcu_channel.3_pdn.odb", BASE / "dcu_channel.4_scan.odb"]),
+        ("scan_swap", "placed partition against its scan swap, whose port buffers and stitching change connections", "fail",
+         ODB_PYTHON + [CHECKS / "scan_swap.py", BASE / "dcu_channel.4_scan.odb", BASE / "dcu_channel.7_place.odb"]),
         ("scan_shift", "placed partition", "pass", python + [CHECKS / "scan_shift.py", "--db", BASE / "dcu_channel.7_place.odb"]),
         ("scan_shift", "partition before stitching", "fail", python + [CHECKS / "scan_shift.py", "--db", BASE / "dcu_channel.4_scan.odb"]),
         ("scan_shift", "FIFO entry clock gate with its test enable low", "fail",

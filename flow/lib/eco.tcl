@@ -385,8 +385,10 @@ set clock_script $flow_root/$::env(LEVEL)/eco_clock.tcl
 set clock_pending [expr {[file exists $clock_script]
   && ($round == 1 || ([info exists ::env(ECO_CLOCK_AGAIN)] && $::env(ECO_CLOCK_AGAIN)))}]
 set clock_changes 0
+set flavour_script $flow_root/$::env(LEVEL)/eco_flavours.tcl
+set flavour_pending [expr {$round == 1 && [file exists $flavour_script]}]
 
-if {$round <= $eco_rounds && ($clock_pending || ![eco_met $figures] || [llength $marker_nets] > 0)} {
+if {$round <= $eco_rounds && ($clock_pending || $flavour_pending || ![eco_met $figures] || [llength $marker_nets] > 0)} {
   set start [clock seconds]
   set cells [cell_snapshot]
   set terminals [net_terminals]
@@ -396,6 +398,12 @@ if {$round <= $eco_rounds && ($clock_pending || ![eco_met $figures] || [llength 
   # that changes while it runs, a flavour swap too (five nets of one flop
   # lost theirs and went to sign-off unrouted), so the swaps for hold come
   # first.
+  # A level's own flavour steps come ahead of the hold swaps, which then see
+  # the clock as it will be, and ahead of the incremental global route, under
+  # which a changed cell loses its wires.
+  if {$flavour_pending} {
+    source $flavour_script
+  }
   hold_by_flavor $hold_target_ps [expr {$setup_margin + $hold_flavor_setup_ps}]
   global_route -start_incremental
   if {$clock_pending} {

@@ -1,0 +1,181 @@
+Release 1.3 run
+===============
+
+Release 1.3 carries the capture-path mend into the layout: a word held in the
+capture port registers by a stopped capture clock is discarded outside its
+run, and the capture side follows its core side's resets with core_clk
+stopped (the specification, section RTL freeze). The RTL change needs both
+levels laid out again. This record covers the partition, built from an empty
+``build`` on this machine at 8 threads, and the top's build, which had not
+ended when the record was written.
+
+make decides by content, so each stage is listed under the commit whose
+files it ran on. Some ran before that commit was made, on the same files.
+
+==========================================  ==========  ===========================================
+Step                                        Commit      What ran
+==========================================  ==========  ===========================================
+partition, synthesis to scan swap           ``e194cea`` from the empty folder
+partition, global placement to detailed     ``d77c844`` ``make backend``, after the schedule
+routing                                                 stage had stopped twice (FLW-0036, see
+                                                        Clock schedule); detailed routing 91 min
+partition, ECO, final, views, sign-off      ``db2415b`` ``make -j6 signoff SIGNOFF_ARGS=--record``,
+and own checks                                          stopped once the partition's steps had
+                                                        run, since its schedule check failed
+partition, ECO again, final, views,         ``95cd320`` ``make -j6 signoff SIGNOFF_ARGS=--record``;
+sign-off and own checks; top from                       the top was still building at the end
+synthesis
+==========================================  ==========  ===========================================
+
+Between ``db2415b`` and ``95cd320`` the partition's ``9_repair`` stage ran
+again once, on a level settings file that was changed and changed back at
+once. Its report lines equal the first run's (23,238 cells, setup +51.0 ps
+SS, hold +4.4 ps FF), the repair stage repeated exactly in release 1.2's
+repeat probe, and the stamps of the repair and global-route stages were set
+back by hand to the inputs that built ``10_grt.odb``, so that make did not
+route the partition again. The database of that repeat was not compared with
+the first byte for byte.
+
+Partition
+---------
+
+=========================  ========  ============================================
+Stage                      Time      Report
+=========================  ========  ============================================
+synthesis                  48 s      18,910 cells (17,647 logic), 52 more than
+                                     release 1.2's
+floorplan to placement     3 min     ``7_place``: 20,562 cells, WNS +71.5 ps
+clock tree                 33 s      21,248 cells, WNS +9.1 ps
+schedule                   7 min     21,268 cells, WNS -0.5 ps, every sink
+                                     within 10 ps of its target
+repair                     91 s      23,238 cells, setup +51.0 ps SS, hold
+                                     +4.4 ps FF
+global route               6 min     24,117 cells, no overflow, setup
+                                     +11.5 ps SS, hold +9.2 ps FF
+detailed route             91 min    0 violations at the 31st iteration
+                                     (one M2 spacing marker at the capture
+                                     store's east edge from the 7th to the 30th)
+ECO                        3 min     one capture branch buffer and 7 flops to
+                                     another flavour, nothing routed again;
+                                     setup +40.2 ps SS, hold +6.1 ps FF
+final, GDS and views       7 min     the Liberty views 5 min a corner, side by
+                                     side
+=========================  ========  ============================================
+
+Clock schedule
+~~~~~~~~~~~~~~
+
+The schedule stage stopped twice on the new RTL. Global placement had taken
+the capture valid register 37 to 57 um into the FIFO logic, and the capture
+branch that serves the 65 port registers reached them 11.3 ps after their
+target; global placement now puts a port register farther than 15 um from
+its pin back beside it. The last BUFx2 delay buffer of a branch or macro pin
+could also overshoot its target by more than the 10 ps tolerance (a
+histogram write clock came out 10.4 ps late), and overshooting delay buffers
+now take the SLVT flavour.
+
+As routed, the capture branch was late again: the own schedule check read
+the worst capture register at -83.3 ps at SS against -100 ps with a 15 ps
+window. The ECO stage now runs ``flow/dcu_channel/eco_flavours.tcl`` ahead of
+its hold swaps, which took the first delay buffer of the branch to SLVT:
+
+.. code-block:: text
+
+   eco clock: clock_offset_181568 BUFx2_ASAP7_75t_L to SLVT, capture registers -83.3 ps at SS before against -100 ps
+   eco clock: capture registers -97.5 to -88.2 ps at SS against -100 ps
+   stage 12_eco round 1: setup ss +40.2, ff +202.4 ps, hold ss +15.5, ff +6.1 ps, 0 hold endpoints under 6.0 ps, ...; 8 cells changed flavour in place, nothing routed again
+
+A first version moved the branch with two buffers (to -94.5 ps) while the
+incremental global route ran. It cost hold at the FIFO entries, added three
+hold buffers and began an incremental route of the routed partition, and it
+was stopped.
+
+Sign-off
+~~~~~~~~
+
+``make -j6 signoff SIGNOFF_ARGS=--record`` at ``95cd320``:
+
+.. code-block:: text
+
+   FAIL  rtl          4 of 6 items passed, 791 s
+           fail registers: 198 of 4542 registers' next states differ from the RTL: u_readout.queue[0][64], ...
+           fail macros: 192 of 659 macro inputs differ from the RTL: g_lane[3].u_hist_lane.u_ram.u_macro/wdata_in[0], ...
+   SIGNOFF FAIL dcu_channel (not signed off): 27 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The rtl check was then run alone, with ``--only rtl``, on the partition's
+databases of each stage. It passes on ``2_floorplan`` and ``3_pdn`` (6 of 6)
+and fails the same way on ``4_scan``, ``7_place``, ``9_repair``,
+``11_route`` and ``final``. The scan swap replaces each DFFHQNx1 by an SDFHx1
+on the same clock, data and output (``scripts/checks/scan_swap.py``: 4,538
+flops swapped, no other change), the check compares with ``scan_en`` at 0,
+and equiv proves the final netlist equal to the synthesized one. Every point
+that rtl does not prove lies behind registers that synthesis merges (the
+``clear_pending`` of lanes 1 to 3, into lane 0's) or keeps without a name
+(``direct_index``, as two registers that share their next-state logic with
+``queue_read``); release 1.2's netlist had the same registers and passed. A
+``[[retimed]]`` entry for them changed nothing. Both items are listed in
+``signoff/pending`` as tool rows.
+
+A trial in a scratch folder, not committed, synthesized the same RTL with the
+``keep`` attribute set on every flop after Yosys's coarse stage, so that no
+register is merged or loses its name (19,035 cells, 125 more). On that
+netlist after the scan swap, ``signoff run --only rtl`` passed, 6 of 6. Such
+a synthesis would need both levels laid out again, and it was not taken into
+the flow in this release.
+
+Every other check passed: setup +65.2 ps (func SS), hold +6.1 ps (func FF),
+power 57.2 mW, static drop 0.84%, 0 route markers, mutants 30 of 30 and 18
+of 20, coverage 99.6% of lines and 99.2% of branches, gatesim 24 of 24,
+crossings 14 of 14 (run_mark and run_end listed as scheme other, taken on
+their reasons).
+
+The own checks on this build all passed:
+
+==========================  ==================================================
+Check                       Result
+==========================  ==================================================
+utilization                 56.00% (56 +-1.5%)
+hold buffers                6.24% (under 8%)
+SLVT                        4.17% (at most 32%)
+insertion, SS               core_clk 223.5 ps, cap_clk 211.2 ps
+skew, SS                    core_clk 31.5 ps, cap_clk 19.2 ps
+schedule                    every row within 15 ps at SS and FF; capture
+                            registers -93.3 / -88.2 ps SS, -52.7 / -47.6 ps FF
+port skew                   9.7 ps FF
+clock-path transition       58.8 ps (cap_clk, SS), both modes, SS and FF
+scan shift                  four chains, 1388, 1388, 1687 and 75 cycles
+scan swap                   4,538 flops, no other change (run by hand; the
+                            make step was added after this make run began)
+==========================  ==================================================
+
+======================================  ================  ================
+Figure                                  channel-1.2       channel-1.3
+======================================  ================  ================
+synthesized cells                       18,858            18,910
+routed cells                            24,074            24,117
+setup, worst of every mode (ps)         +23.9             +65.2
+hold, FF (ps)                           +6.2              +6.1
+power at the workload (mW)              57.2              57.2
+hold buffers                            6.32%             6.24%
+detailed routing (min)                  119               91
+======================================  ================  ================
+
+Top
+---
+
+The top was built again from synthesis on the partition's views of
+``95cd320``. It had not reached sign-off when this record was written, so the
+top has no release 1.3 figures and no verdict. Its release 1.2 layout and
+sign-off were made on the RTL before the mend.
+
+Not run or not checked
+----------------------
+
+- The top's layout, its sign-off and the checks across the levels (flat
+  timing, views) on the mended RTL.
+- ``python3 tests/run_checks_tests.py`` as a whole, which needs the top's
+  power grid database; the scan swap check's two cases were run by hand
+  (pass on ``3_pdn`` against ``4_scan``, fail on ``4_scan`` against
+  ``7_place``).
+- The ECO's rerouting of nets at the route stage's markers: the route ended
+  clean, so it found no net.

@@ -12,55 +12,61 @@ ring. It is built in the ASAP7 kit in two levels: the hardened partition
 
 ![dcu_top routed](runs/dcu_top_routed_small.png)
 
-Release 1.2 (commit `4ca1d6c`) signs off both levels. One build in a clone
-whose `build` started empty, carried by `make signoff -j6
-SIGNOFF_ARGS=--record` through the fixes found on the way, gave `SIGNOFF PASS
-dcu_channel: 28 passed` (run `channel-1.2`) and `SIGNOFF PASS dcu_top: 29
-passed` (run `top-1.2`). 25 of its 27 steps passed; the two views checks
-failed on one path (see Open). With the release bars, the partition gave
-`SIGNOFF PASS dcu_channel: 29 passed`, and the top's release run had not ended when this was written. The record is
-`runs/release_1_2.rst`.
+The RTL at this commit carries the capture-path mend of release 1.3 (the
+specification, section RTL freeze): a word held in the capture port
+registers by a stopped capture clock is discarded outside its run, and the
+capture side follows its core side's resets with core_clk stopped. Release
+1.3 is not signed off. Its partition is laid out again on the mended RTL (run
+`channel-1.3`): the sign-off command passes 27 checks and fails rtl, which is
+listed in `signoff/pending` as a fault of the command (the check fails on the
+netlist after the scan swap and passes on the same netlist before it), and
+every own check of the partition passes. The top has not been laid out on the
+mended RTL yet, so its figures below are release 1.2's, made on the RTL before
+the mend. The record is `runs/release_1_3.rst`.
 
-Release 1.2 writes timing views that carry the levels' derates, the
-partitions' own output wires and the slews they hold for, and checks them
-against the routed design; limits every clock tree to an 80 ps transition;
-removes the causes found of builds that did not repeat; and mends hold in the
-ECO stage by threshold flavour, without routing, where it can. Figures below
+Release 1.2 (commit `4ca1d6c`) signed off both levels on the RTL before the
+mend: `SIGNOFF PASS dcu_channel: 28 passed` (run `channel-1.2`) and `SIGNOFF
+PASS dcu_top: 29 passed` (run `top-1.2`), with the two views checks failing
+on one path (see Open); its record is `runs/release_1_2.rst`. Figures below
 name the run that made them; the runs are in `runs/runs.csv`, with records
 beside it.
 
 ## Targets and results
 
+Partition figures are from `channel-1.3`, on the mended RTL. Top and flat
+figures are from `top-1.2`, on the RTL before the mend, and are to be made
+again.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, `dcu_channel` | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `channel-1.2` |
-| Sign-off, `dcu_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `top-1.2` |
-| Sustained throughput, `bench_samples_per_cycle` | at least 3.9 | 3.9073 | both runs |
-| Peak throughput, `bench_peak_samples_per_cycle` | 4.0 | 4.0000, no FIFO overflow | both runs |
-| Coverage, lines and branches | 90% | partition 99.6%, 99.1%; top 99.7%, 99.4% | both runs |
-| Mutants caught (drawn, control) | 26 of 30, 14 of 20 | partition 30, 18; top 28, 20 | both runs |
-| Setup / hold slack, every mode and corner | not negative | partition +23.9 / +6.2 ps; top +67.3 / +4.1 ps | both runs |
+| Sign-off, `dcu_channel` | SIGNOFF PASS | not met: SIGNOFF FAIL, 27 checks passed, rtl failed (listed as a fault of the command, see Open) | `channel-1.3` |
+| Sign-off, `dcu_top` | SIGNOFF PASS | not run on the mended RTL; SIGNOFF PASS, 29 checks, on the RTL before it | `top-1.2` |
+| Sustained throughput, `bench_samples_per_cycle` | at least 3.9 | 3.9073 | `channel-1.3` |
+| Peak throughput, `bench_peak_samples_per_cycle` | 4.0 | 4.0000, no FIFO overflow | `channel-1.3` |
+| Coverage, lines and branches | 90% | partition 99.6%, 99.2% (`channel-1.3`); top above the bar | `channel-1.3`, CI on `d77c844` |
+| Mutants caught (drawn, control) | 26 of 30, 14 of 20 | partition 30, 18 (`channel-1.3`); top above the bars | `channel-1.3`, CI on `d77c844` |
+| Setup / hold slack, every mode and corner | not negative | partition +65.2 / +6.1 ps; top +67.3 / +4.1 ps | `channel-1.3`, `top-1.2` |
 | Flat timing across the levels | not negative | setup +23.9 ps func SS; hold +6.2 ps func FF, +21.9 ps shift SS, +7.4 ps shift FF | own check, `top-1.2` |
-| core_clk insertion, top root to any sink | at most 595 ps | 505.9 ps SS, 310.3 ps FF | own check, `top-1.2` |
-| cap_clk insertion | at most 350 ps | 204.8 ps SS | own check, `top-1.2` |
-| Unscheduled skew, in a partition / across | 80 / 100 ps | 50.2 / 77.7 ps SS | own check, `top-1.2` |
-| Clock-path transition, every tree pin, both modes, SS and FF | at most 80 ps | partition 60.1 ps; top 73.9 ps (core_clk leaf buffer input, SS); 128.0 ps in release 1.1 | own check, both runs |
-| Schedule, routed arrivals against SS and FF targets | within 15 ps, none over 150 ps | every row of both levels, in every partition copy, within target; store row -108.9 ps SS, -40.0 ps FF against -100, -55 | own check, both runs |
-| Port-register skew per capture channel | 80 ps | 8.1 ps | own check, both runs |
-| Timing views, never optimistic against the routed design | 0.5 ps | not met: partition, 1 of 1,000 pins optimistic for hold (`u_channel3/ring_out_valid`, 2.8 ps SS, 1.9 ps FF), none for setup; top, 2 of 184 minimum clock-to-output arcs (`ring_out_valid`, 3.8 ps SS, 1.9 ps FF), every setup and hold check arc passes | own check, `top-1.2` |
-| Hold buffers, share of standard-cell area | under 8% / 10% | partition 6.32%, top 7.26% | own check, both runs |
-| SLVT share of cells | at most 32% | partition 3.93%, top 7.85%, with partitions 4.25% | own check, both runs |
-| Partition utilization, routed | 56% | 55.69% | `channel-1.2` |
+| core_clk insertion, top root to any sink | at most 595 ps | 505.9 ps SS, 310.3 ps FF; partition alone 223.5 ps SS | own check, `top-1.2`, `channel-1.3` |
+| cap_clk insertion | at most 350 ps | 204.8 ps SS; partition alone 211.2 ps SS | own check, `top-1.2`, `channel-1.3` |
+| Unscheduled skew, in a partition / across | 80 / 100 ps | partition 31.5 ps SS (`channel-1.3`); across 77.7 ps SS (`top-1.2`) | own check |
+| Clock-path transition, every tree pin, both modes, SS and FF | at most 80 ps | partition 58.8 ps (`channel-1.3`); top 73.9 ps (core_clk leaf buffer input, SS, `top-1.2`) | own check |
+| Schedule, routed arrivals against SS and FF targets | within 15 ps, none over 150 ps | partition, every row within target, capture registers -93.3 to -88.2 ps SS against -100 (`channel-1.3`); top, every row (`top-1.2`) | own check |
+| Port-register skew per capture channel | 80 ps | 9.7 ps FF | own check, `channel-1.3` |
+| Timing views, never optimistic against the routed design | 0.5 ps | not met on `top-1.2`: 1 of 1,000 partition pins optimistic for hold (`u_channel3/ring_out_valid`, 2.8 ps SS, 1.9 ps FF); 2 of 184 top minimum clock-to-output arcs (3.8 ps SS, 1.9 ps FF); not run on `channel-1.3` | own check, `top-1.2` |
+| Hold buffers, share of standard-cell area | under 8% / 10% | partition 6.24%, top 7.26% | own check, `channel-1.3`, `top-1.2` |
+| SLVT share of cells | at most 32% | partition 4.17%, top 7.85% | own check, `channel-1.3`, `top-1.2` |
+| Partition utilization, routed | 56% | 56.00% | `channel-1.3` |
 | Top channel widths | at most 10 um | 9.984 um | own check, `top-1.2` |
-| Static drop, partition / top | 1% / 2% | VDD 0.84%, VSS 0.71% / VDD 0.84%, VSS 0.78% | both runs |
-| DRC, routing markers | none beyond a stock block's | 0 markers at both levels; drc and lvs pass | both runs |
-| Power at the workload | reported | partition 57.2 mW, top 269.7 mW | both runs |
-| Partition cells | 25,000 planned, 50,000 limit | 18,858 synthesized, 24,074 routed | `channel-1.2` |
+| Static drop, partition / top | 1% / 2% | 0.84% / VDD 0.84%, VSS 0.78% | `channel-1.3`, `top-1.2` |
+| DRC, routing markers | none beyond a stock block's | 0 markers at both levels; drc and lvs pass | `channel-1.3`, `top-1.2` |
+| Power at the workload | reported | partition 57.2 mW, top 269.7 mW | `channel-1.3`, `top-1.2` |
+| Partition cells | 25,000 planned, 50,000 limit | 18,910 synthesized, 24,117 routed | `channel-1.3` |
 | Top's own logic cells (sign-off's `logic_cells`) | 11,000 estimated | 4,878 | `top-1.2` |
 | Block's logic cells, all levels (sign-off's `all_levels_cells`) | 111,000 estimated | 75,258 | `top-1.2` |
-| Build time to GDS, 8 threads | reported | partition 158 min (detailed routing 119, with a repeat of each stage beside it); top 137 min (detailed routing 36, ECO 61 in two routed rounds) | both runs |
-| Sign-off with the release bars (`make release`) | SIGNOFF PASS | partition SIGNOFF PASS, 29 checks; top run started at 07:36, not ended when this was written | commit `4ca1d6c` |
-| CI (`bash .ci/run`) | about 20 minutes | 10.1 minutes, 10 passed, 0 failed | clean clone of commit `832ca4e`, empty HOME |
+| Build time to GDS, 8 threads | reported | partition about 120 min of stage time (detailed routing 91); top 137 min (`top-1.2`) | `channel-1.3`, `top-1.2` |
+| Sign-off with the release bars (`make release`) | SIGNOFF PASS | not run on the mended RTL | |
+| CI (`bash .ci/run`) | about 20 minutes | 8.4 minutes, 10 passed, 0 failed | clean clone of commit `d77c844`, empty HOME |
 
 The partition's outline is 97.632 x 97.68 um and the top's 212.976 x
 426.0 um. Timing that touches the SRAMs rests on their typical-only views
@@ -72,17 +78,35 @@ specification, section Sizes against the plan).
 
 ## Status
 
-Signed off, as release 1.2: both levels. Closed besides: the specification
-and interface documents, the Python reference model, the RTL of both levels
-(frozen, with one change since for a failing test: see the specification,
-section RTL freeze), the bench with coverage and mutants above their bars,
-the FIFO pointer-code test, the constraints of both modes with an 80 ps
-clock-path transition limit, the flow of both levels from RTL to GDS with a
-scripted ECO stage on the routed database, the timing views and their check,
-the hand-off views (`make handoff`) and CI.
+Release 1.3 is in progress. Closed: the capture-path mend in the RTL (the
+specification, section RTL freeze), its bench run `stopped`, the documents
+of both faults and of the ports' timing and ordering rules, and the
+partition's layout on the mended RTL with every own check passing. Closed
+from earlier releases: the specification and interface documents, the Python
+reference model, the bench with coverage and mutants above their bars, the
+FIFO pointer-code test, the constraints of both modes, the flow of both
+levels from RTL to GDS with a scripted ECO stage on the routed database, the
+timing views and their check, the hand-off views (`make handoff`) and CI.
+The ECO stage is the flow's own and runs in every build; no ECO script or
+metal patch of an earlier layout exists, so none is kept aside.
 
 Open:
 
+- The top's layout and sign-off on the mended RTL, and with them the checks
+  across the levels (flat timing, clock tree, views) and `make release`. The
+  top's build from synthesis on `channel-1.3`'s views had not ended when this
+  was written.
+- The sign-off command's rtl check fails on the partition's netlist after the
+  scan swap (198 registers and 192 macro inputs not proved or differing, all
+  behind registers that synthesis merged or kept unnamed) and passes on the
+  same netlist before the swap, while equiv proves the final netlist equal to
+  the synthesized one. Both items are listed in `signoff/pending` as faults of
+  the command. `scripts/checks/scan_swap.py` (a `make signoff` step) stands in:
+  it shows that the swap changes nothing but the flops' masters. A trial
+  synthesis that keeps every flop passed rtl after the swap, which would take
+  both levels through layout again (`runs/release_1_3.rst`).
+- The ECO stage's routing again of nets at the route stage's markers has not
+  met a marker in any build.
 - Mutant survivors above the bars, each with its reason (`signoff/pending`).
 - Timing views, never optimistic: not met at one path. The partition's view
   reads the minimum clock-to-output of `ring_out_valid` in the copy
@@ -94,15 +118,8 @@ Open:
   from 958 of 1,000 partition pins (views written the old way, release 1.1's
   design) to one; what is left is the minimum arc's fit to one RC wire, which
   the lumped loads of the fit do not model. It is listed in `signoff/pending`.
-- The top's FF and TT timing views were written with the view rule's own
-  command at `4ca1d6c`, after the generator of `4b94d03` stopped on the
-  top's FF view (a fitted transition below zero). The partition's views and
-  the top's SS view are `4b94d03`'s; folded again by `4ca1d6c`'s generator
-  from the same measurements they come out byte for byte the same, but their
-  stamps name the older generator, so `make` at `4ca1d6c` would write them
-  once more.
-- Repeatability: every stage of both levels ran twice and gave the same
-  database, except the partition's global route, whose database differs in
+- Repeatability, in release 1.2's build: every stage of both levels ran twice
+  and gave the same database, except the partition's global route, whose database differs in
   16 bytes that its DEF, netlist, guides and gcell usage do not show (not
   identified). The top's ECO and final stages were repeated with the scripts
   of `2b68354`, not with those of `4b94d03` that the release used.

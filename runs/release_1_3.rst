@@ -114,7 +114,13 @@ that rtl does not prove lies behind registers that synthesis merges (the
 (``direct_index``, as two registers that share their next-state logic with
 ``queue_read``); release 1.2's netlist had the same registers and passed. A
 ``[[retimed]]`` entry for them changed nothing. Both items are listed in
-``signoff/pending`` as tool rows.
+``signoff/pending`` as tool rows. The whole run again with those rows in
+place, at ``95cd320`` into a folder of its own:
+
+.. code-block:: text
+
+   OPEN  rtl          4 of 6 items passed, 1351 s
+   SIGNOFF OPEN dcu_channel (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults
 
 A trial in a scratch folder, not committed, synthesized the same RTL with the
 ``keep`` attribute set on every flop after Yosys's coarse stage, so that no

@@ -19,8 +19,9 @@ capture side follows its core side's resets with core_clk stopped. Release
 1.3 is not signed off. Its partition is laid out again on the mended RTL (run
 `channel-1.3`): the sign-off command passes 27 checks and fails rtl, which is
 listed in `signoff/pending` as a fault of the command (the check fails on the
-netlist after the scan swap and passes on the same netlist before it), and
-every own check of the partition passes. The top has not been laid out on the
+netlist after the scan swap and passes on the same netlist before it); with
+that row the command gives `SIGNOFF OPEN dcu_channel: 28 passed; open: rtl`.
+Every own check of the partition passes. The top has not been laid out on the
 mended RTL yet, so its figures below are release 1.2's, made on the RTL before
 the mend. The record is `runs/release_1_3.rst`.
 
@@ -39,7 +40,7 @@ again.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, `dcu_channel` | SIGNOFF PASS | not met: SIGNOFF FAIL, 27 checks passed, rtl failed (listed as a fault of the command, see Open) | `channel-1.3` |
+| Sign-off, `dcu_channel` | SIGNOFF PASS | not met: SIGNOFF FAIL, 27 checks passed, rtl failed; with rtl listed as a fault of the command (see Open), SIGNOFF OPEN, 28 passed | `channel-1.3` |
 | Sign-off, `dcu_top` | SIGNOFF PASS | not run on the mended RTL; SIGNOFF PASS, 29 checks, on the RTL before it | `top-1.2` |
 | Sustained throughput, `bench_samples_per_cycle` | at least 3.9 | 3.9073 | `channel-1.3` |
 | Peak throughput, `bench_peak_samples_per_cycle` | 4.0 | 4.0000, no FIFO overflow | `channel-1.3` |

@@ -6,8 +6,8 @@ capture port registers by a stopped capture clock is discarded outside its
 run, and the capture side follows its core side's resets with core_clk
 stopped (the specification, section RTL freeze). The RTL change needs both
 levels laid out again. This record covers the partition, built from an empty
-``build`` on this machine at 8 threads, and the top's build, which had not
-ended when the record was written.
+``build`` on this machine at 8 threads, and the top, built from synthesis on
+that partition's views (run ``top-1.3``).
 
 make decides by content, so each stage is listed under the commit whose
 files it ran on. Some ran before that commit was made, on the same files.
@@ -23,8 +23,12 @@ partition, ECO, final, views, sign-off      ``db2415b`` ``make -j6 signoff SIGNO
 and own checks                                          stopped once the partition's steps had
                                                         run, since its schedule check failed
 partition, ECO again, final, views,         ``95cd320`` ``make -j6 signoff SIGNOFF_ARGS=--record``;
-sign-off and own checks; top from                       the top was still building at the end
-synthesis
+sign-off and own checks; top from                       stopped in the top's ECO stage by the end
+synthesis to detailed routing                           of its session
+top, ECO to views, sign-off and own         ``5788e17`` ``make LEVEL=dcu_top build/dcu_top/final.gds
+checks                                                  views``, then the top's steps of ``make
+                                                        signoff`` (``SIGNOFF_ARGS=--record``),
+                                                        the partition's run left as it was
 ==========================================  ==========  ===========================================
 
 Between ``db2415b`` and ``95cd320`` the partition's ``9_repair`` stage ran
@@ -169,16 +173,76 @@ detailed routing (min)                  119               91
 Top
 ---
 
-The top was built again from synthesis on the partition's views of
-``95cd320``. It had not reached sign-off when this record was written, so the
-top has no release 1.3 figures and no verdict. Its release 1.2 layout and
-sign-off were made on the RTL before the mend.
+The top was built from synthesis on the partition's views of ``95cd320``
+(stages to detailed routing at ``95cd320``, ECO and later at ``5788e17``, with
+the same files).
+
+=========================  ========  ============================================
+Stage                      Time      Report
+=========================  ========  ============================================
+synthesis                  18 s      5,299 cells (4,910 logic)
+floorplan to placement     8 min     power grid 3 min, global placement 3.5 min
+clock tree to repair       2 min
+global route               5 min     19,088 cells, no overflow, setup
+                                     +21.2 ps SS, hold +20.0 ps FF
+detailed route             30 min    0 violations
+ECO                        52 min    two routed rounds: 26 cells added (24 hold
+                                     buffers), 206 flavour changes, 52 nets
+                                     routed again, 0 markers; setup +32.2 ps
+                                     SS, hold +4.2 ps FF (flow extraction)
+final and GDS              6.5 min   19,113 cells
+=========================  ========  ============================================
+
+Sign-off, the top's run of the sign-off command with ``--record``:
+
+.. code-block:: text
+
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail dcu_channel: build/signoff/channel-open/report.json says OPEN [open: listed at the block's level]
+   SIGNOFF OPEN dcu_top (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passed: setup +79.9 ps (func SS), hold +4.2 ps (func FF),
+power 269.8 mW, static drop 0.84% VDD and 0.78% VSS, 0 route markers, drc
+and lvs, 4,906 logic cells of its own and 75,494 at all levels. The levels
+check is open only because the partition's run is (the rtl tool rows).
+
+The own checks of the top:
+
+==========================  ==================================================
+Check                       Result
+==========================  ==================================================
+utilization                 channels 9.984 um at most (10 um)
+hold buffers                6.77% (under 10%)
+SLVT                        9.90% of the top's cells, 4.63% of all levels
+insertion, SS               core_clk 500.1 ps, cap_clk 213.8 ps
+skew, SS                    core_clk 67.7 ps across, 31.5 ps in a partition
+schedule                    every row
+port skew                   9.7 ps FF
+flat timing                 setup +65.2 ps func SS; hold +2.6 ps func FF,
+                            +12.8 ps shift SS, +5.6 ps shift FF
+scan shift                  every chain of both levels
+scan swap, grid joins,      pass
+xprop, floorplan
+clock-path transition       fails: 82.8 ps at SS on four core_clk pins, the
+                            worst ``clkbuf_leaf_18_core_clk/A``, against 80 ps
+views, partition            fails: 5 of 1,000 pins optimistic for hold (worst
+                            ``u_channel0/exp_req``, 3.8 ps FF) and 2 of
+                            1,012 for setup (``rdo_data[50]`` of channels 2
+                            and 3, 11.6 ps SS)
+views, top                  fails: 1 of 184 minimum clock-to-output arcs
+                            optimistic (1.0 ps SS, 0.6 ps FF)
+==========================  ==================================================
+
+The clock-path miss is a BUFx8 branch buffer of the top's tree,
+``clkbuf_3_6_0_core_clk``, that feeds ten leaf buffers over 97 um. Placement
+estimated its edge at 72.9 ps, and routing slowed it by 9.9 ps. The views
+misses are clock-to-output arcs of partition outputs whose top wires are long
+(``exp_req`` runs to the store, ``rdo_data`` to the readout bus).
 
 Not run or not checked
 ----------------------
 
-- The top's layout, its sign-off and the checks across the levels (flat
-  timing, views) on the mended RTL.
+- ``make release`` on either level, since neither run passes.
 - ``python3 tests/run_checks_tests.py`` as a whole, which needs the top's
   power grid database; the scan swap check's two cases were run by hand
   (pass on ``3_pdn`` against ``4_scan``, fail on ``4_scan`` against

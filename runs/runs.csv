@@ -30,3 +30,4 @@ channel-b7c1c0a,dcu_channel,10_grt,13.3,0.0,9.6,0,-,55.7,,9306.6,24074,"release 
 channel-1.2,dcu_channel,final,23.9,0.0,6.2,0,0,55.7,3299.2,9306.6,24074,"release 1.2 build from an empty folder (stages to detailed routing at f083c46, ECO and later at 2b68354 and 4b94d03; 158 min to GDS, detailed routing 119 beside a repeat, 0 violations; ECO one flop to RVT, nothing routed again); every stage repeated by scripts/probes/stage_repeat.py; make signoff --record: SIGNOFF PASS, 28 checks; make release: SIGNOFF PASS, 29 checks; setup +23.9 ps SS, hold +6.2 ps FF; see release_1_2.rst"
 top-1.2,dcu_top,final,67.3,0.0,4.1,0,0,50.2,1043.7,89994.4,19220,"release 1.2 build with channel-1.2 (stages to views at 2b68354, ECO again at 4b94d03: 137 min to GDS, detailed routing 36, ECO 61 in two routed rounds, 0 markers; FF and TT views by hand at 4ca1d6c); make signoff --record: SIGNOFF PASS, 29 checks; setup +67.3 ps, hold +4.1 ps FF; flat setup +23.9, hold +6.2 ps; clock slew 73.9 ps; hold buffers 7.26%; views optimistic on one path (ring_out_valid, 3.8 ps); see release_1_2.rst"
 channel-1.3,dcu_channel,final,65.2,0.0,6.1,0,0,56.0,3328.2,9306.6,24117,"release 1.3 build on the mended capture path, from an empty folder (stages at e194cea, d77c844, db2415b and 95cd320; detailed routing 91 min, 0 violations; ECO one capture branch buffer and 7 flops to another flavour, nothing routed again); make signoff --record at 95cd320: SIGNOFF FAIL, 27 checks passed, rtl failed after the scan swap, listed as a tool row, with which a second run gave SIGNOFF OPEN, 28 passed; every own check passes; setup +65.2 ps, hold +6.1 ps FF; see release_1_3.rst"
+top-1.3,dcu_top,final,79.9,0.0,4.2,0,0,50.1,1032.6,89994.4,19113,"release 1.3 top on channel-1.3's views, from synthesis (stages to detailed routing at 95cd320, ECO and later at 5788e17; 103 min to GDS, detailed routing 30, ECO 52 in two routed rounds, 0 markers); sign-off with --record: SIGNOFF OPEN, 28 passed, levels open as the partition's run is; flat timing passes (hold +2.6 ps func FF); clock-path transition 82.8 ps at SS and the views check fail; see release_1_3.rst"

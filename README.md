@@ -21,9 +21,12 @@ capture side follows its core side's resets with core_clk stopped. Release
 listed in `signoff/pending` as a fault of the command (the check fails on the
 netlist after the scan swap and passes on the same netlist before it); with
 that row the command gives `SIGNOFF OPEN dcu_channel: 28 passed; open: rtl`.
-Every own check of the partition passes. The top has not been laid out on the
-mended RTL yet, so its figures below are release 1.2's, made on the RTL before
-the mend. The record is `runs/release_1_3.rst`.
+Every own check of the partition passes. The top is laid out on that
+partition's views (run `top-1.3`): the command gives `SIGNOFF OPEN dcu_top:
+28 passed; open: levels`, open only because the partition's run is, and the
+own checks fail on the clock-path transition (82.8 ps against 80 ps at one
+branch of the top's tree) and the timing views (see Open). The record is
+`runs/release_1_3.rst`.
 
 Release 1.2 (commit `4ca1d6c`) signed off both levels on the RTL before the
 mend: `SIGNOFF PASS dcu_channel: 28 passed` (run `channel-1.2`) and `SIGNOFF
@@ -34,46 +37,45 @@ beside it.
 
 ## Targets and results
 
-Partition figures are from `channel-1.3`, on the mended RTL. Top and flat
-figures are from `top-1.2`, on the RTL before the mend, and are to be made
-again.
+Partition figures are from `channel-1.3`, and top and flat figures from
+`top-1.3`, both on the mended RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, `dcu_channel` | SIGNOFF PASS | not met: SIGNOFF FAIL, 27 checks passed, rtl failed; with rtl listed as a fault of the command (see Open), SIGNOFF OPEN, 28 passed | `channel-1.3` |
-| Sign-off, `dcu_top` | SIGNOFF PASS | not run on the mended RTL; SIGNOFF PASS, 29 checks, on the RTL before it | `top-1.2` |
+| Sign-off, `dcu_top` | SIGNOFF PASS | not met: SIGNOFF OPEN, 28 checks passed, levels open (the partition's run is open) | `top-1.3` |
 | Sustained throughput, `bench_samples_per_cycle` | at least 3.9 | 3.9073 | `channel-1.3` |
 | Peak throughput, `bench_peak_samples_per_cycle` | 4.0 | 4.0000, no FIFO overflow | `channel-1.3` |
-| Coverage, lines and branches | 90% | partition 99.6%, 99.2% (`channel-1.3`); top above the bar | `channel-1.3`, CI on `d77c844` |
-| Mutants caught (drawn, control) | 26 of 30, 14 of 20 | partition 30, 18 (`channel-1.3`); top above the bars | `channel-1.3`, CI on `d77c844` |
-| Setup / hold slack, every mode and corner | not negative | partition +65.2 / +6.1 ps; top +67.3 / +4.1 ps | `channel-1.3`, `top-1.2` |
-| Flat timing across the levels | not negative | setup +23.9 ps func SS; hold +6.2 ps func FF, +21.9 ps shift SS, +7.4 ps shift FF | own check, `top-1.2` |
-| core_clk insertion, top root to any sink | at most 595 ps | 505.9 ps SS, 310.3 ps FF; partition alone 223.5 ps SS | own check, `top-1.2`, `channel-1.3` |
-| cap_clk insertion | at most 350 ps | 204.8 ps SS; partition alone 211.2 ps SS | own check, `top-1.2`, `channel-1.3` |
-| Unscheduled skew, in a partition / across | 80 / 100 ps | partition 31.5 ps SS (`channel-1.3`); across 77.7 ps SS (`top-1.2`) | own check |
-| Clock-path transition, every tree pin, both modes, SS and FF | at most 80 ps | partition 58.8 ps (`channel-1.3`); top 73.9 ps (core_clk leaf buffer input, SS, `top-1.2`) | own check |
-| Schedule, routed arrivals against SS and FF targets | within 15 ps, none over 150 ps | partition, every row within target, capture registers -93.3 to -88.2 ps SS against -100 (`channel-1.3`); top, every row (`top-1.2`) | own check |
+| Coverage, lines and branches | 90% | partition 99.6%, 99.2%; top 99.7%, 99.4% | `channel-1.3`, `top-1.3` |
+| Mutants caught (drawn, control) | 26 of 30, 14 of 20 | partition 30, 18; top 28, 20 | `channel-1.3`, `top-1.3` |
+| Setup / hold slack, every mode and corner | not negative | partition +65.2 / +6.1 ps; top +79.9 / +4.2 ps | `channel-1.3`, `top-1.3` |
+| Flat timing across the levels | not negative | setup +65.2 ps func SS; hold +2.6 ps func FF, +12.8 ps shift SS, +5.6 ps shift FF | own check, `top-1.3` |
+| core_clk insertion, top root to any sink | at most 595 ps | 500.1 ps SS, 308.2 ps FF; partition alone 223.5 ps SS | own check, `top-1.3`, `channel-1.3` |
+| cap_clk insertion | at most 350 ps | 213.8 ps SS; partition alone 211.2 ps SS | own check, `top-1.3`, `channel-1.3` |
+| Unscheduled skew, in a partition / across | 80 / 100 ps | partition 31.5 ps SS (`channel-1.3`); across 67.7 ps SS (`top-1.3`) | own check |
+| Clock-path transition, every tree pin, both modes, SS and FF | at most 80 ps | partition 58.8 ps (`channel-1.3`); not met at the top: 82.8 ps (SS, four core_clk pins, the worst `clkbuf_leaf_18_core_clk/A`, `top-1.3`) | own check |
+| Schedule, routed arrivals against SS and FF targets | within 15 ps, none over 150 ps | partition, every row within target, capture registers -93.3 to -88.2 ps SS against -100 (`channel-1.3`); top, every row (`top-1.3`) | own check |
 | Port-register skew per capture channel | 80 ps | 9.7 ps FF | own check, `channel-1.3` |
-| Timing views, never optimistic against the routed design | 0.5 ps | not met on `top-1.2`: 1 of 1,000 partition pins optimistic for hold (`u_channel3/ring_out_valid`, 2.8 ps SS, 1.9 ps FF); 2 of 184 top minimum clock-to-output arcs (3.8 ps SS, 1.9 ps FF); not run on `channel-1.3` | own check, `top-1.2` |
-| Hold buffers, share of standard-cell area | under 8% / 10% | partition 6.24%, top 7.26% | own check, `channel-1.3`, `top-1.2` |
-| SLVT share of cells | at most 32% | partition 4.17%, top 7.85% | own check, `channel-1.3`, `top-1.2` |
+| Timing views, never optimistic against the routed design | 0.5 ps | not met: partition 5 of 1,000 pins optimistic for hold (worst `u_channel0/exp_req`, 3.8 ps FF), 2 of 1,012 for setup (`rdo_data[50]`, 11.6 ps SS); top 1 of 184 minimum clock-to-output arcs (1.0 ps SS, 0.6 ps FF) | own check, `top-1.3` |
+| Hold buffers, share of standard-cell area | under 8% / 10% | partition 6.24%, top 6.77% | own check, `channel-1.3`, `top-1.3` |
+| SLVT share of cells | at most 32% | partition 4.17%, top 9.90% | own check, `channel-1.3`, `top-1.3` |
 | Partition utilization, routed | 56% | 56.00% | `channel-1.3` |
-| Top channel widths | at most 10 um | 9.984 um | own check, `top-1.2` |
-| Static drop, partition / top | 1% / 2% | 0.84% / VDD 0.84%, VSS 0.78% | `channel-1.3`, `top-1.2` |
-| DRC, routing markers | none beyond a stock block's | 0 markers at both levels; drc and lvs pass | `channel-1.3`, `top-1.2` |
-| Power at the workload | reported | partition 57.2 mW, top 269.7 mW | `channel-1.3`, `top-1.2` |
+| Top channel widths | at most 10 um | 9.984 um | own check, `top-1.3` |
+| Static drop, partition / top | 1% / 2% | 0.84% / VDD 0.84%, VSS 0.78% | `channel-1.3`, `top-1.3` |
+| DRC, routing markers | none beyond a stock block's | 0 markers at both levels; drc and lvs pass | `channel-1.3`, `top-1.3` |
+| Power at the workload | reported | partition 57.2 mW, top 269.8 mW | `channel-1.3`, `top-1.3` |
 | Partition cells | 25,000 planned, 50,000 limit | 18,910 synthesized, 24,117 routed | `channel-1.3` |
-| Top's own logic cells (sign-off's `logic_cells`) | 11,000 estimated | 4,878 | `top-1.2` |
-| Block's logic cells, all levels (sign-off's `all_levels_cells`) | 111,000 estimated | 75,258 | `top-1.2` |
-| Build time to GDS, 8 threads | reported | partition about 120 min of stage time (detailed routing 91); top 137 min (`top-1.2`) | `channel-1.3`, `top-1.2` |
+| Top's own logic cells (sign-off's `logic_cells`) | 11,000 estimated | 4,906 | `top-1.3` |
+| Block's logic cells, all levels (sign-off's `all_levels_cells`) | 111,000 estimated | 75,494 | `top-1.3` |
+| Build time to GDS, 8 threads | reported | partition about 120 min of stage time (detailed routing 91); top 103 min (detailed routing 30, ECO 52) | `channel-1.3`, `top-1.3` |
 | Sign-off with the release bars (`make release`) | SIGNOFF PASS | not run on the mended RTL | |
-| CI (`bash .ci/run`) | about 20 minutes | 8.4 minutes, 10 passed, 0 failed | clean clone of commit `d77c844`, empty HOME |
+| CI (`bash .ci/run`) | about 20 minutes | 9.1 minutes, 10 passed, 0 failed | clean clone of commit `ee02b7c`, empty HOME |
 
 The partition's outline is 97.632 x 97.68 um and the top's 212.976 x
 426.0 um. Timing that touches the SRAMs rests on their typical-only views
 and is an estimate, and so do the drop and power figures. The top's own
-logic is 4,878 cells against the plan's 11,000, and the block as a whole
-75,258 against 111,000. Every unit of the plan is in the netlists with
+logic is 4,906 cells against the plan's 11,000, and the block as a whole
+75,494 against 111,000 (run `top-1.3`). Every unit of the plan is in the netlists with
 its planned storage; the estimate assumed simpler gates than the kit's (the
 specification, section Sizes against the plan).
 
@@ -82,7 +84,8 @@ specification, section Sizes against the plan).
 Release 1.3 is in progress. Closed: the capture-path mend in the RTL (the
 specification, section RTL freeze), its bench run `stopped`, the documents
 of both faults and of the ports' timing and ordering rules, and the
-partition's layout on the mended RTL with every own check passing. Closed
+partition's layout on the mended RTL with every own check passing, and the
+top's layout on it. Closed
 from earlier releases: the specification and interface documents, the Python
 reference model, the bench with coverage and mutants above their bars, the
 FIFO pointer-code test, the constraints of both modes, the flow of both
@@ -93,10 +96,11 @@ metal patch of an earlier layout exists, so none is kept aside.
 
 Open:
 
-- The top's layout and sign-off on the mended RTL, and with them the checks
-  across the levels (flat timing, clock tree, views) and `make release`. The
-  top's build from synthesis on `channel-1.3`'s views had not ended when this
-  was written.
+- The top's clock-path transition: a BUFx8 branch buffer of the top's
+  core_clk tree feeds ten leaf buffers over 97 um, and its edge came out at
+  82.8 ps at SS on `top-1.3` against the 80 ps limit (72.9 ps as placement
+  estimated it).
+- `make release` on either level, since neither sign-off run passes.
 - The sign-off command's rtl check fails on the partition's netlist after the
   scan swap (198 registers and 192 macro inputs not proved or differing, all
   behind registers that synthesis merged or kept unnamed) and passes on the
@@ -109,16 +113,14 @@ Open:
 - The ECO stage's routing again of nets at the route stage's markers has not
   met a marker in any build.
 - Mutant survivors above the bars, each with its reason (`signoff/pending`).
-- Timing views, never optimistic: not met at one path. The partition's view
-  reads the minimum clock-to-output of `ring_out_valid` in the copy
-  `u_channel3`, whose top wire runs to the top's port of that name, 2.8 ps
-  (SS) and 1.9 ps (FF) later than the routed design, and the top's view
-  carries it to its port (3.8 and 1.9 ps). Every other pin of both levels
-  and every check arc are pessimistic. Three changes to the generator (the
-  derates, a fit between two loads, the pin's own wire) took the hold misses
-  from 958 of 1,000 partition pins (views written the old way, release 1.1's
-  design) to one; what is left is the minimum arc's fit to one RC wire, which
-  the lumped loads of the fit do not model. It is listed in `signoff/pending`.
+- Timing views, never optimistic: not met on `top-1.3`. The partition's view
+  is optimistic at 5 of 1,000 pins for hold (worst `u_channel0/exp_req`,
+  3.8 ps at FF) and at 2 of 1,012 for setup (`rdo_data[50]` of channels 2 and
+  3, 11.6 ps at SS), and the top's at 1 of 184 minimum clock-to-output arcs
+  (1.0 ps SS, 0.6 ps FF). Each is a clock-to-output arc of a partition
+  output with a long top wire, which the lumped loads of the view's fit do
+  not model. Flat timing, which times the routed wires of both levels,
+  passes. It is listed in `signoff/pending`.
 - Repeatability, in release 1.2's build: every stage of both levels ran twice
   and gave the same database, except the partition's global route, whose database differs in
   16 bytes that its DEF, netlist, guides and gcell usage do not show (not

@@ -88,11 +88,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-# registers that synthesis merges or keeps without their names
-[[retimed]]
-registers = ["u_readout.direct_index", "g_lane[1].u_hist_lane.clear_pending", "g_lane[2].u_hist_lane.clear_pending", "g_lane[3].u_hist_lane.clear_pending"]
-reason = "synthesis merges the four lanes' equal clear_pending registers into lane 0's, and keeps direct_index only as two unnamed registers that share their next-state logic with queue_read, so neither has a partner by name in the netlist"
-
 # crossings
 [[crossing]]
 scheme = "reset"

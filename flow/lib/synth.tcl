@@ -29,7 +29,14 @@ setattr -unset init
 hierarchy -check -top $top
 
 # generic synthesis without adder cells, and no abc before the flops are mapped
-synth -flatten -top $top -run :fine
+# Every register of the RTL keeps a flop of its own: equal registers (the
+# histogram lanes' clear_pending, the readout's direct_index beside its queue
+# index) are not merged, so that the sign-off rtl check can pair each flop of
+# the scan-swapped netlist with its register. It costs about 120 cells of the
+# partition.
+synth -flatten -top $top -run :coarse
+setattr -set keep 1 t:\$*dff*
+synth -flatten -top $top -run coarse:fine
 synth -top $top -run fine: -noabc
 chformal -remove
 delete t:\$print

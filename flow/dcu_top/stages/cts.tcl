@@ -215,6 +215,47 @@ read_constraints
 estimate_parasitics -placement
 unset_timing_derate
 
+# A tree buffer whose pins see an edge within this margin of the clock-path
+# limit, as placement estimates it, takes the root's cell: routing slowed such
+# edges by up to 10 ps (a BUFx8 feeding ten leaf buffers over 97 um, 72.9 ps
+# estimated and 82.8 ps routed at SS, against 80 ps).
+set clock_slew_margin_ps 15.0
+set limits [clock_limits]
+set strongest [[ord::get_db] findMaster $clock_root_buffer]
+set upsized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [set driver [driver_iterm $net]] eq ""} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {![is_tree_buffer $inst] || [$inst getMaster] eq $strongest} {
+    continue
+  }
+  set worst 0.0
+  set limit 1e9
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [sta_pin $iterm]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    foreach clock [get_property $pin clocks] {
+      set limit [expr {min($limit, [dict get $limits [get_name $clock]])}]
+    }
+  }
+  if {$worst > $limit - $clock_slew_margin_ps} {
+    puts [format "clock: %s %s to %s, its net's edge %.1f ps at SS against %g ps" [$inst getName] \
+      [[$inst getMaster] getName] [$strongest getName] $worst $limit]
+    $inst swapMaster $strongest
+    incr upsized
+  }
+}
+if {$upsized > 0} {
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+}
+
 source $flow_root/dcu_top/clock_procs.tcl
 
 foreach port $spine_ports {

@@ -239,6 +239,65 @@ estimated its edge at 72.9 ps, and routing slowed it by 9.9 ps. The views
 misses are clock-to-output arcs of partition outputs whose top wires are long
 (``exp_req`` runs to the store, ``rdo_data`` to the readout bus).
 
+Second build, every register kept
+----------------------------------
+
+Synthesis now sets Yosys's ``keep`` attribute on every flop after its coarse
+stage, so that no register is merged into an equal one or loses its name, and
+the ``[[retimed]]`` entry goes. The top's tree stage gives its root's cell to
+a tree buffer whose edge placement estimates within 15 ps of the clock-path
+limit. On ``top-1.3``'s placement, run by hand in a scratch folder, that took
+``clkbuf_3_6_0_core_clk`` from BUFx8 to BUFx12, and the worst clock-path edge
+from 72.9 to 62.3 ps estimated. Both levels are built again from an empty
+folder on these files (run ``channel-1.3b``), at 8 threads beside the top's
+ECO and sign-off of ``top-1.3``.
+
+=========================  ========  ============================================
+Stage                      Time      Report
+=========================  ========  ============================================
+synthesis                  40 s      19,035 cells (17,742 logic), 125 more than
+                                     ``channel-1.3``; 4,548 flops, 10 more
+floorplan to placement     4 min     ``7_place``: 20,730 cells, WNS +27.2 ps
+schedule                   7 min     21,426 cells, WNS -4.0 ps
+repair                     98 s      23,342 cells, setup +1.4 ps SS, hold
+                                     +5.6 ps FF
+global route               7 min     24,290 cells, no overflow, setup
+                                     +1.0 ps SS, hold +10.0 ps FF
+detailed route             53 min    0 violations after four iterations
+ECO, round 1               101 min   one flop to another flavour for hold; the
+                                     incremental route stopped on DRT-1231, and
+                                     the full route of every signal net ended
+                                     with 0 markers; setup +31.0 ps SS, hold
+                                     +6.1 ps FF, 32 pins over the slew limit
+ECO, round 2               47 min    one buffer for the slew; the incremental
+                                     route began with 390 spacing markers on M1
+                                     and M2 and ended its fifth iteration with
+                                     0; setup +38.7 ps SS, hold +6.3 ps FF
+final, GDS and views       8 min     the views side by side
+=========================  ========  ============================================
+
+The markers of the second round lay between the FIFO's gated clock nets,
+which carry the tree's non-default rule, and the supply rails. Had the fifth
+iteration ended with any, the stage would have routed every signal net
+again. The capture branch came out within its window without a flavour step
+(-96.3 to -89.9 ps at SS against -100 ps).
+
+``signoff run --only rtl`` on this build's ``4_scan.odb`` (the partition's
+configuration with that database as ``files.odb``, outside the project):
+
+.. code-block:: text
+
+   PASS  rtl          6 of 6 items passed, 41 s
+           note: compared only with scan_en = 0
+
+The same check on ``channel-1.3``'s final database with signoff 1.6d still
+fails as before (198 registers, 192 macro inputs).
+
+The partition's flow through placement, the early sign-off of both levels and
+CI ran on this flow: ``bash .ci/run`` in a clean clone of the branch commit
+with an empty HOME and ``CI_JOBS=4``, beside two flow runs: 10 passed, 0
+failed, 519 s.
+
 Not run or not checked
 ----------------------
 

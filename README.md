@@ -28,6 +28,15 @@ own checks fail on the clock-path transition (82.8 ps against 80 ps at one
 branch of the top's tree) and the timing views (see Open). The record is
 `runs/release_1_3.rst`.
 
+The flow at this commit differs from the one that built `channel-1.3` and
+`top-1.3` in two points. Synthesis keeps a flop for every register, so that
+no register is merged into an equal one or loses its name, and the top's
+clock tree gives its strongest buffer to a tree buffer whose edge placement
+estimates within 15 ps of the clock-path limit. Both levels are being built
+again on it (run `channel-1.3b`). On that partition's scan-swapped netlist the
+rtl check passes, 6 of 6; the build had not reached sign-off when this was
+written.
+
 Release 1.2 (commit `4ca1d6c`) signed off both levels on the RTL before the
 mend: `SIGNOFF PASS dcu_channel: 28 passed` (run `channel-1.2`) and `SIGNOFF
 PASS dcu_top: 29 passed` (run `top-1.2`), with the two views checks failing
@@ -99,7 +108,9 @@ Open:
 - The top's clock-path transition: a BUFx8 branch buffer of the top's
   core_clk tree feeds ten leaf buffers over 97 um, and its edge came out at
   82.8 ps at SS on `top-1.3` against the 80 ps limit (72.9 ps as placement
-  estimated it).
+  estimated it). The tree stage now upsizes such a buffer; on `top-1.3`'s
+  placement the worst clock-path edge then reads 62.3 ps estimated. No top
+  has been routed with it yet.
 - `make release` on either level, since neither sign-off run passes.
 - The sign-off command's rtl check fails on the partition's netlist after the
   scan swap (198 registers and 192 macro inputs not proved or differing, all
@@ -107,9 +118,10 @@ Open:
   same netlist before the swap, while equiv proves the final netlist equal to
   the synthesized one. Both items are listed in `signoff/pending` as faults of
   the command. `scripts/checks/scan_swap.py` (a `make signoff` step) stands in:
-  it shows that the swap changes nothing but the flops' masters. A trial
-  synthesis that keeps every flop passed rtl after the swap, which would take
-  both levels through layout again (`runs/release_1_3.rst`).
+  it shows that the swap changes nothing but the flops' masters. Synthesis
+  now keeps every flop, and rtl passes after the swap on the new build's
+  netlist (`4_scan` of `channel-1.3b`); the rows stay until a whole run on
+  that build passes (`runs/release_1_3.rst`).
 - The ECO stage's routing again of nets at the route stage's markers has not
   met a marker in any build.
 - Mutant survivors above the bars, each with its reason (`signoff/pending`).
@@ -126,9 +138,17 @@ Open:
   16 bytes that its DEF, netlist, guides and gcell usage do not show (not
   identified). The top's ECO and final stages were repeated with the scripts
   of `2b68354`, not with those of `4b94d03` that the release used.
-- The ECO stage's full route after a failed incremental route has not run in
-  any build. Its slew repair picks a driver on the wires extracted before it,
-  without margin, so the top took two routed rounds for one net.
+- The ECO stage is slow on a routed partition. In `channel-1.3b` its
+  incremental route stopped on DRT-1231 (no access point at
+  `u_fifo.entry_data[1162]$_DFF_P_/D`, a pin that the round had not
+  touched), and the full route that followed took about an hour and left 32
+  pins over the slew limit. The second round's incremental route, for one
+  buffer, began with 390 spacing markers on M1 and M2 between the FIFO's
+  gated clock nets, which carry the tree's non-default rule, and the supply
+  rails, and took all five of its iterations (47 minutes) to clear them. The
+  stage took 150 minutes. Its slew repair picks a driver on the wires
+  extracted before it, without margin, so the top took two routed rounds for
+  one net.
 - The clock-path transition is read at SS and FF, not at TT.
 
 `signoff` runs with `--record` wrote `runs/signoff.csv`.

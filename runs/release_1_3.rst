@@ -29,6 +29,12 @@ top, ECO to views, sign-off and own         ``5788e17`` ``make LEVEL=dcu_top bui
 checks                                                  views``, then the top's steps of ``make
                                                         signoff`` (``SIGNOFF_ARGS=--record``),
                                                         the partition's run left as it was
+second build: partition, synthesis to       ``2e1687c`` ``make LEVEL=dcu_channel
+views                                                   build/dcu_channel/final.gds views`` from
+                                                        an empty folder, the views side by side
+second build: partition sign-off and own    ``f537866`` the partition's steps of ``make signoff``
+checks; top from synthesis                              (``SIGNOFF_ARGS=--record``); the top's
+                                                        build was still running at the end
 ==========================================  ==========  ===========================================
 
 Between ``db2415b`` and ``95cd320`` the partition's ``9_repair`` stage ran
@@ -293,6 +299,45 @@ configuration with that database as ``files.odb``, outside the project):
 The same check on ``channel-1.3``'s final database with signoff 1.6d still
 fails as before (198 registers, 192 macro inputs).
 
+The partition's steps of ``make signoff`` (``SIGNOFF_ARGS=--record``) on this
+build, in the build's own working folder:
+
+.. code-block:: text
+
+   PASS  rtl          6 of 6 items passed, 521 s
+   PASS  equiv        6 of 6 items passed, 86 s
+   PASS  crossings    14 of 14 items passed, 105 s
+   PASS  mutants      2 of 2 items passed, 954 s
+   SIGNOFF PASS dcu_channel: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+rtl proved 4,549 of 4,549 registers and 88 of 88 outputs equal to the RTL.
+The lock check had nothing to compare in that folder; ``signoff lock`` in the
+project gives LOCK PASS. Setup +39.2 ps (func SS), hold +6.3 ps (func FF),
+power 57.2 mW, drop 0.84% VDD and 0.71% VSS, coverage 99.6% of lines and
+99.2% of branches, mutants 30 of 30 and 18 of 20, gatesim 24 of 24. The rtl
+rows of ``signoff/pending`` are gone.
+
+==========================  ==================================================
+Own check                   Result
+==========================  ==================================================
+utilization                 56.17% (56 +-1.5%)
+hold buffers                6.24% (under 8%)
+SLVT                        3.59% (at most 32%)
+insertion, SS               core_clk 230.1 ps, cap_clk 207.1 ps
+skew, SS                    core_clk 36.8 ps, cap_clk 16.0 ps
+schedule                    every row within 15 ps at SS and FF; capture
+                            registers -92.8 / -89.6 ps SS, -51.9 / -48.7 ps FF
+port skew                   7.4 ps FF
+clock-path transition       58.8 ps (core_clk, SS), both modes, SS and FF
+scan shift                  four chains, 1393, 1393, 1687 and 75 cycles
+scan swap                   4,548 flops, no other change
+==========================  ==================================================
+
+The top was then built from synthesis on this partition's views. Its tree
+stage upsized two BUFx8 branch buffers (70.3 and 71.8 ps estimated), and the
+worst clock-path edge read 60.7 ps as placement estimates it. It had reached
+detailed routing when this record was written.
+
 The partition's flow through placement, the early sign-off of both levels and
 CI ran on this flow: ``bash .ci/run`` in a clean clone of the branch commit
 with an empty HOME and ``CI_JOBS=4``, beside two flow runs: 10 passed, 0
@@ -301,10 +346,14 @@ failed, 519 s.
 Not run or not checked
 ----------------------
 
-- ``make release`` on either level, since neither run passes.
-- ``python3 tests/run_checks_tests.py`` as a whole, which needs the top's
-  power grid database; the scan swap check's two cases were run by hand
-  (pass on ``3_pdn`` against ``4_scan``, fail on ``4_scan`` against
-  ``7_place``).
+- ``make release``, and the top's layout and sign-off on ``channel-1.3b``.
+- The partition's views check on ``channel-1.3b``, which needs a top routed
+  on it.
+- ``python3 tests/run_checks_tests.py`` on ``top-1.3``'s build (with
+  ``channel-1.3``) gave 4 misses: the views of both levels on the good input
+  (they fail, as the own check does on ``top-1.3``), the utilization check of
+  the flow's top floorplan (passes where a failure is expected) and the
+  schedule check of the trial tree with the write clocks scheduled (fails,
+  127.6 ps against +96 +-15 ps, where a pass is expected).
 - The ECO's rerouting of nets at the route stage's markers: the route ended
   clean, so it found no net.

@@ -31,4 +31,4 @@ channel-1.2,dcu_channel,final,23.9,0.0,6.2,0,0,55.7,3299.2,9306.6,24074,"release
 top-1.2,dcu_top,final,67.3,0.0,4.1,0,0,50.2,1043.7,89994.4,19220,"release 1.2 build with channel-1.2 (stages to views at 2b68354, ECO again at 4b94d03: 137 min to GDS, detailed routing 36, ECO 61 in two routed rounds, 0 markers; FF and TT views by hand at 4ca1d6c); make signoff --record: SIGNOFF PASS, 29 checks; setup +67.3 ps, hold +4.1 ps FF; flat setup +23.9, hold +6.2 ps; clock slew 73.9 ps; hold buffers 7.26%; views optimistic on one path (ring_out_valid, 3.8 ps); see release_1_2.rst"
 channel-1.3,dcu_channel,final,65.2,0.0,6.1,0,0,56.0,3328.2,9306.6,24117,"release 1.3 build on the mended capture path, from an empty folder (stages at e194cea, d77c844, db2415b and 95cd320; detailed routing 91 min, 0 violations; ECO one capture branch buffer and 7 flops to another flavour, nothing routed again); make signoff --record at 95cd320: SIGNOFF FAIL, 27 checks passed, rtl failed after the scan swap, listed as a tool row, with which a second run gave SIGNOFF OPEN, 28 passed; every own check passes; setup +65.2 ps, hold +6.1 ps FF; see release_1_3.rst"
 top-1.3,dcu_top,final,79.9,0.0,4.2,0,0,50.1,1032.6,89994.4,19113,"release 1.3 top on channel-1.3's views, from synthesis (stages to detailed routing at 95cd320, ECO and later at 5788e17; 103 min to GDS, detailed routing 30, ECO 52 in two routed rounds, 0 markers); sign-off with --record: SIGNOFF OPEN, 28 passed, levels open as the partition's run is; flat timing passes (hold +2.6 ps func FF); clock-path transition 82.8 ps at SS and the views check fail; see release_1_3.rst"
-channel-1.3b,dcu_channel,12_eco,38.7,0.0,6.3,0,0,56.2,,9306.6,24292,"release 1.3 partition again, synthesis keeping every register (19,035 cells), from an empty folder on the files of 2e1687c; detailed routing 53 min, 0 violations; ECO 150 min in two routed rounds: DRT-1231 in the first incremental route, then the full route of every signal net (0 markers, 32 pins over the slew limit), and one buffer whose incremental route cleared 390 M1 and M2 spacing markers in five iterations; flow extraction; rtl passes 6 of 6 on 4_scan; see release_1_3.rst"
+channel-1.3b,dcu_channel,final,39.2,0.0,6.3,0,0,56.2,3344.5,9306.6,24292,"release 1.3 partition again, synthesis keeping every register (19,030 cells), from an empty folder on the files of 2e1687c (224 min to GDS); detailed routing 53 min, 0 violations; ECO 150 min in two routed rounds: DRT-1231 in the first incremental route, then the full route of every signal net (0 markers, 32 pins over the slew limit), and one buffer whose incremental route cleared 390 M1 and M2 spacing markers in five iterations; sign-off with --record: SIGNOFF PASS, 27 checks, rtl 4,549 of 4,549 registers; every own check passes; see release_1_3.rst"

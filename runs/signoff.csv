@@ -1,19 +1,19 @@
 name,figure,value
 dcu_channel,bench_peak_samples_per_cycle,4
 dcu_channel,bench_samples_per_cycle,3.9073
-dcu_channel,cell_area_um2,3328.25
+dcu_channel,cell_area_um2,3344.46
 dcu_channel,core_area_um2,9306.65
 dcu_channel,die_area_um2,9536.69
 dcu_channel,excepted_endpoints,910
 dcu_channel,exceptions,7
-dcu_channel,hold_slack_ns,0.006056
+dcu_channel,hold_slack_ns,0.006254
 dcu_channel,max_delays_ns,11.2389
 dcu_channel,period_ns,0.8889
-dcu_channel,power_mw,57.2135
-dcu_channel,setup_slack_ns,0.06518
-dcu_channel,synth_cells,18910
-dcu_channel,timed_endpoints,19750
-dcu_channel,wire_length_um,121602
+dcu_channel,power_mw,57.2388
+dcu_channel,setup_slack_ns,0.039246
+dcu_channel,synth_cells,19030
+dcu_channel,timed_endpoints,19790
+dcu_channel,wire_length_um,123542
 dcu_top,bench_peak_samples_per_cycle,4
 dcu_top,bench_samples_per_cycle,3.9073
 dcu_top,cell_area_um2,1032.6

@@ -16,26 +16,19 @@ The RTL at this commit carries the capture-path mend of release 1.3 (the
 specification, section RTL freeze): a word held in the capture port
 registers by a stopped capture clock is discarded outside its run, and the
 capture side follows its core side's resets with core_clk stopped. Release
-1.3 is not signed off. Its partition is laid out again on the mended RTL (run
-`channel-1.3`): the sign-off command passes 27 checks and fails rtl, which is
-listed in `signoff/pending` as a fault of the command (the check fails on the
-netlist after the scan swap and passes on the same netlist before it); with
-that row the command gives `SIGNOFF OPEN dcu_channel: 28 passed; open: rtl`.
-Every own check of the partition passes. The top is laid out on that
-partition's views (run `top-1.3`): the command gives `SIGNOFF OPEN dcu_top:
-28 passed; open: levels`, open only because the partition's run is, and the
-own checks fail on the clock-path transition (82.8 ps against 80 ps at one
-branch of the top's tree) and the timing views (see Open). The record is
-`runs/release_1_3.rst`.
-
-The flow at this commit differs from the one that built `channel-1.3` and
-`top-1.3` in two points. Synthesis keeps a flop for every register, so that
-no register is merged into an equal one or loses its name, and the top's
-clock tree gives its strongest buffer to a tree buffer whose edge placement
-estimates within 15 ps of the clock-path limit. Both levels are being built
-again on it (run `channel-1.3b`). On that partition's scan-swapped netlist the
-rtl check passes, 6 of 6; the build had not reached sign-off when this was
-written.
+1.3 is not signed off. Its partition is signed off on the flow at this
+commit, whose synthesis keeps a flop for every register (run
+`channel-1.3b`): `SIGNOFF PASS dcu_channel: 27 passed`, every own check
+passing. The top at this commit is being built on that partition and has no
+sign-off yet. The top's figures below are from `top-1.3`, which was built on
+the partition's first layout of release 1.3 (`channel-1.3`, from a synthesis
+that merged equal registers, whose rtl check failed after the scan swap) and
+gave `SIGNOFF OPEN dcu_top: 28 passed; open: levels`, open only because that
+partition's run was; its own checks failed on the clock-path transition
+(82.8 ps against 80 ps at one branch of the top's tree) and on the timing
+views (see Open). Since then the top's tree stage gives its strongest buffer
+to a tree buffer whose edge placement estimates within 15 ps of the limit.
+The record is `runs/release_1_3.rst`.
 
 Release 1.2 (commit `4ca1d6c`) signed off both levels on the RTL before the
 mend: `SIGNOFF PASS dcu_channel: 28 passed` (run `channel-1.2`) and `SIGNOFF
@@ -46,37 +39,39 @@ beside it.
 
 ## Targets and results
 
-Partition figures are from `channel-1.3`, and top and flat figures from
-`top-1.3`, both on the mended RTL.
+Partition figures are from `channel-1.3b`, at this commit. Top and flat
+figures are from `top-1.3`, on the mended RTL with the partition of
+`channel-1.3` and the flow before this commit's two changes, and are to be
+made again.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, `dcu_channel` | SIGNOFF PASS | not met: SIGNOFF FAIL, 27 checks passed, rtl failed; with rtl listed as a fault of the command (see Open), SIGNOFF OPEN, 28 passed | `channel-1.3` |
+| Sign-off, `dcu_channel` | SIGNOFF PASS | SIGNOFF PASS, 27 checks (lock not applicable in the build's working folder; `signoff lock` in the project passes) | `channel-1.3b` |
 | Sign-off, `dcu_top` | SIGNOFF PASS | not met: SIGNOFF OPEN, 28 checks passed, levels open (the partition's run is open) | `top-1.3` |
-| Sustained throughput, `bench_samples_per_cycle` | at least 3.9 | 3.9073 | `channel-1.3` |
-| Peak throughput, `bench_peak_samples_per_cycle` | 4.0 | 4.0000, no FIFO overflow | `channel-1.3` |
-| Coverage, lines and branches | 90% | partition 99.6%, 99.2%; top 99.7%, 99.4% | `channel-1.3`, `top-1.3` |
-| Mutants caught (drawn, control) | 26 of 30, 14 of 20 | partition 30, 18; top 28, 20 | `channel-1.3`, `top-1.3` |
-| Setup / hold slack, every mode and corner | not negative | partition +65.2 / +6.1 ps; top +79.9 / +4.2 ps | `channel-1.3`, `top-1.3` |
+| Sustained throughput, `bench_samples_per_cycle` | at least 3.9 | 3.9073 | `channel-1.3b` |
+| Peak throughput, `bench_peak_samples_per_cycle` | 4.0 | 4.0000, no FIFO overflow | `channel-1.3b` |
+| Coverage, lines and branches | 90% | partition 99.6%, 99.2%; top 99.7%, 99.4% | `channel-1.3b`, `top-1.3` |
+| Mutants caught (drawn, control) | 26 of 30, 14 of 20 | partition 30, 18; top 28, 20 | `channel-1.3b`, `top-1.3` |
+| Setup / hold slack, every mode and corner | not negative | partition +39.2 / +6.3 ps; top +79.9 / +4.2 ps | `channel-1.3b`, `top-1.3` |
 | Flat timing across the levels | not negative | setup +65.2 ps func SS; hold +2.6 ps func FF, +12.8 ps shift SS, +5.6 ps shift FF | own check, `top-1.3` |
-| core_clk insertion, top root to any sink | at most 595 ps | 500.1 ps SS, 308.2 ps FF; partition alone 223.5 ps SS | own check, `top-1.3`, `channel-1.3` |
-| cap_clk insertion | at most 350 ps | 213.8 ps SS; partition alone 211.2 ps SS | own check, `top-1.3`, `channel-1.3` |
-| Unscheduled skew, in a partition / across | 80 / 100 ps | partition 31.5 ps SS (`channel-1.3`); across 67.7 ps SS (`top-1.3`) | own check |
-| Clock-path transition, every tree pin, both modes, SS and FF | at most 80 ps | partition 58.8 ps (`channel-1.3`); not met at the top: 82.8 ps (SS, four core_clk pins, the worst `clkbuf_leaf_18_core_clk/A`, `top-1.3`) | own check |
-| Schedule, routed arrivals against SS and FF targets | within 15 ps, none over 150 ps | partition, every row within target, capture registers -93.3 to -88.2 ps SS against -100 (`channel-1.3`); top, every row (`top-1.3`) | own check |
-| Port-register skew per capture channel | 80 ps | 9.7 ps FF | own check, `channel-1.3` |
+| core_clk insertion, top root to any sink | at most 595 ps | 500.1 ps SS, 308.2 ps FF; partition alone 230.1 ps SS | own check, `top-1.3`, `channel-1.3b` |
+| cap_clk insertion | at most 350 ps | 213.8 ps SS; partition alone 207.1 ps SS | own check, `top-1.3`, `channel-1.3b` |
+| Unscheduled skew, in a partition / across | 80 / 100 ps | partition 36.8 ps SS (`channel-1.3b`); across 67.7 ps SS (`top-1.3`) | own check |
+| Clock-path transition, every tree pin, both modes, SS and FF | at most 80 ps | partition 58.8 ps (`channel-1.3b`); not met at the top: 82.8 ps (SS, four core_clk pins, the worst `clkbuf_leaf_18_core_clk/A`, `top-1.3`) | own check |
+| Schedule, routed arrivals against SS and FF targets | within 15 ps, none over 150 ps | partition, every row within target, capture registers -92.8 / -89.6 ps SS against -100 (`channel-1.3b`); top, every row (`top-1.3`) | own check |
+| Port-register skew per capture channel | 80 ps | 7.4 ps FF | own check, `channel-1.3b` |
 | Timing views, never optimistic against the routed design | 0.5 ps | not met: partition 5 of 1,000 pins optimistic for hold (worst `u_channel0/exp_req`, 3.8 ps FF), 2 of 1,012 for setup (`rdo_data[50]`, 11.6 ps SS); top 1 of 184 minimum clock-to-output arcs (1.0 ps SS, 0.6 ps FF) | own check, `top-1.3` |
-| Hold buffers, share of standard-cell area | under 8% / 10% | partition 6.24%, top 6.77% | own check, `channel-1.3`, `top-1.3` |
-| SLVT share of cells | at most 32% | partition 4.17%, top 9.90% | own check, `channel-1.3`, `top-1.3` |
-| Partition utilization, routed | 56% | 56.00% | `channel-1.3` |
+| Hold buffers, share of standard-cell area | under 8% / 10% | partition 6.24%, top 6.77% | own check, `channel-1.3b`, `top-1.3` |
+| SLVT share of cells | at most 32% | partition 3.59%, top 9.90% | own check, `channel-1.3b`, `top-1.3` |
+| Partition utilization, routed | 56% | 56.17% | `channel-1.3b` |
 | Top channel widths | at most 10 um | 9.984 um | own check, `top-1.3` |
-| Static drop, partition / top | 1% / 2% | 0.84% / VDD 0.84%, VSS 0.78% | `channel-1.3`, `top-1.3` |
-| DRC, routing markers | none beyond a stock block's | 0 markers at both levels; drc and lvs pass | `channel-1.3`, `top-1.3` |
-| Power at the workload | reported | partition 57.2 mW, top 269.8 mW | `channel-1.3`, `top-1.3` |
-| Partition cells | 25,000 planned, 50,000 limit | 18,910 synthesized, 24,117 routed | `channel-1.3` |
+| Static drop, partition / top | 1% / 2% | 0.84% / VDD 0.84%, VSS 0.78% | `channel-1.3b`, `top-1.3` |
+| DRC, routing markers | none beyond a stock block's | 0 markers at both levels; drc and lvs pass | `channel-1.3b`, `top-1.3` |
+| Power at the workload | reported | partition 57.2 mW, top 269.8 mW | `channel-1.3b`, `top-1.3` |
+| Partition cells | 25,000 planned, 50,000 limit | 19,030 synthesized, 24,292 routed | `channel-1.3b` |
 | Top's own logic cells (sign-off's `logic_cells`) | 11,000 estimated | 4,906 | `top-1.3` |
 | Block's logic cells, all levels (sign-off's `all_levels_cells`) | 111,000 estimated | 75,494 | `top-1.3` |
-| Build time to GDS, 8 threads | reported | partition about 120 min of stage time (detailed routing 91); top 103 min (detailed routing 30, ECO 52) | `channel-1.3`, `top-1.3` |
+| Build time to GDS, 8 threads | reported | partition 224 min of stage time (detailed routing 53, ECO 150); top 103 min (detailed routing 30, ECO 52) | `channel-1.3b`, `top-1.3` |
 | Sign-off with the release bars (`make release`) | SIGNOFF PASS | not run on the mended RTL | |
 | CI (`bash .ci/run`) | about 20 minutes | 9.1 minutes, 10 passed, 0 failed | clean clone of commit `ee02b7c`, empty HOME |
 
@@ -93,8 +88,9 @@ specification, section Sizes against the plan).
 Release 1.3 is in progress. Closed: the capture-path mend in the RTL (the
 specification, section RTL freeze), its bench run `stopped`, the documents
 of both faults and of the ports' timing and ordering rules, and the
-partition's layout on the mended RTL with every own check passing, and the
-top's layout on it. Closed
+partition's layout and sign-off on the mended RTL with every own check
+passing (`channel-1.3b`), and a top layout on the partition's first layout
+(`top-1.3`). Closed
 from earlier releases: the specification and interface documents, the Python
 reference model, the bench with coverage and mutants above their bars, the
 FIFO pointer-code test, the constraints of both modes, the flow of both
@@ -108,23 +104,22 @@ Open:
 - The top's clock-path transition: a BUFx8 branch buffer of the top's
   core_clk tree feeds ten leaf buffers over 97 um, and its edge came out at
   82.8 ps at SS on `top-1.3` against the 80 ps limit (72.9 ps as placement
-  estimated it). The tree stage now upsizes such a buffer; on `top-1.3`'s
-  placement the worst clock-path edge then reads 62.3 ps estimated. No top
-  has been routed with it yet.
-- `make release` on either level, since neither sign-off run passes.
-- The sign-off command's rtl check fails on the partition's netlist after the
-  scan swap (198 registers and 192 macro inputs not proved or differing, all
-  behind registers that synthesis merged or kept unnamed) and passes on the
-  same netlist before the swap, while equiv proves the final netlist equal to
-  the synthesized one. Both items are listed in `signoff/pending` as faults of
-  the command. `scripts/checks/scan_swap.py` (a `make signoff` step) stands in:
-  it shows that the swap changes nothing but the flops' masters. Synthesis
-  now keeps every flop, and rtl passes after the swap on the new build's
-  netlist (`4_scan` of `channel-1.3b`); the rows stay until a whole run on
-  that build passes (`runs/release_1_3.rst`).
+  estimated it). The tree stage now upsizes such a buffer; in the top's build
+  on `channel-1.3b` it upsized two, and the worst edge reads 60.7 ps as
+  placement estimates it. That top has not been routed to the end yet.
+- The top's layout and sign-off on `channel-1.3b`, and with them the checks
+  across the levels (flat timing, clock tree, views) and `make release`. That
+  build had reached the top's detailed routing when this was written.
 - The ECO stage's routing again of nets at the route stage's markers has not
   met a marker in any build.
 - Mutant survivors above the bars, each with its reason (`signoff/pending`).
+- `python3 tests/run_checks_tests.py`, run on `top-1.3`'s build, gives four
+  misses. Two are the views of `top-1.3`, which fail as the own check does.
+  Two are cases whose expected results no longer hold on the current design:
+  the utilization check of the flow's top floorplan passes where a failure
+  is expected, and the schedule check of the trial tree with the write
+  clocks scheduled fails (127.6 ps against +96 +-15 ps) where a pass is
+  expected. The cases have not been taken up.
 - Timing views, never optimistic: not met on `top-1.3`. The partition's view
   is optimistic at 5 of 1,000 pins for hold (worst `u_channel0/exp_req`,
   3.8 ps at FF) and at 2 of 1,012 for setup (`rdo_data[50]` of channels 2 and

@@ -335,8 +335,12 @@ scan swap                   4,548 flops, no other change
 
 The top was then built from synthesis on this partition's views. Its tree
 stage upsized two BUFx8 branch buffers (70.3 and 71.8 ps estimated), and the
-worst clock-path edge read 60.7 ps as placement estimates it. It had reached
-detailed routing when this record was written.
+worst clock-path edge read 60.7 ps as placement estimates it. Global route
+gave setup +18.4 ps SS and hold +19.6 ps FF (19,381 cells, no overflow), and
+detailed routing ended with 0 violations. The ECO's first round took 142
+cells to slower flavours and set the store clocks, and its incremental route
+ended with one marker, so the stage was routing every signal net again when
+this record was written.
 
 The partition's flow through placement, the early sign-off of both levels and
 CI ran on this flow: ``bash .ci/run`` in a clean clone of the branch commit

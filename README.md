@@ -73,7 +73,7 @@ made again.
 | Block's logic cells, all levels (sign-off's `all_levels_cells`) | 111,000 estimated | 75,494 | `top-1.3` |
 | Build time to GDS, 8 threads | reported | partition 224 min of stage time (detailed routing 53, ECO 150); top 103 min (detailed routing 30, ECO 52) | `channel-1.3b`, `top-1.3` |
 | Sign-off with the release bars (`make release`) | SIGNOFF PASS | not run on the mended RTL | |
-| CI (`bash .ci/run`) | about 20 minutes | 9.1 minutes, 10 passed, 0 failed | clean clone of commit `ee02b7c`, empty HOME |
+| CI (`bash .ci/run`) | about 20 minutes | 9.8 minutes, 10 passed, 0 failed (CI_JOBS=4, beside a flow run) | clean clone of commit `ceed034`, empty HOME |
 
 The partition's outline is 97.632 x 97.68 um and the top's 212.976 x
 426.0 um. Timing that touches the SRAMs rests on their typical-only views
@@ -106,10 +106,12 @@ Open:
   82.8 ps at SS on `top-1.3` against the 80 ps limit (72.9 ps as placement
   estimated it). The tree stage now upsizes such a buffer; in the top's build
   on `channel-1.3b` it upsized two, and the worst edge reads 60.7 ps as
-  placement estimates it. That top has not been routed to the end yet.
+  placement estimates it. That top has not been through its ECO yet.
 - The top's layout and sign-off on `channel-1.3b`, and with them the checks
   across the levels (flat timing, clock tree, views) and `make release`. That
-  build had reached the top's detailed routing when this was written.
+  build was in the top's ECO stage when this was written: detailed routing
+  had ended with 0 violations, and the first round's incremental route ended
+  with one marker, so the stage was routing every signal net again.
 - The ECO stage's routing again of nets at the route stage's markers has not
   met a marker in any build.
 - Mutant survivors above the bars, each with its reason (`signoff/pending`).

@@ -47,7 +47,7 @@ made again.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, `dcu_channel` | SIGNOFF PASS | SIGNOFF PASS, 27 checks (lock not applicable in the build's working folder; `signoff lock` in the project passes) | `channel-1.3b` |
-| Sign-off, `dcu_top` | SIGNOFF PASS | not met: SIGNOFF OPEN, 28 checks passed, levels open (the partition's run is open) | `top-1.3` |
+| Sign-off, `dcu_top` | SIGNOFF PASS | not met: SIGNOFF OPEN, 28 checks passed, levels open (the run of `channel-1.3` was open); not run on `channel-1.3b` | `top-1.3` |
 | Sustained throughput, `bench_samples_per_cycle` | at least 3.9 | 3.9073 | `channel-1.3b` |
 | Peak throughput, `bench_peak_samples_per_cycle` | 4.0 | 4.0000, no FIFO overflow | `channel-1.3b` |
 | Coverage, lines and branches | 90% | partition 99.6%, 99.2%; top 99.7%, 99.4% | `channel-1.3b`, `top-1.3` |

@@ -504,9 +504,9 @@ PATTERN_LENGTH / 8 words.
 the channel is clearing or in a run. ``rdo_valid``, ``rdo_data`` and
 ``rdo_last`` keep the stream rule of the top's streams. ``sts_ready`` and
 ``sts_done`` fall at the second core_clk edge after ``ctl_arm``, and
-``sts_fail`` at the fourth. ``sts_ready`` falls at the second core_clk edge
-after ``ctl_start``. Words after the last one that a run needs, or after an
-abort, are discarded at up to one per cycle.
+``sts_fail`` at the third or fourth. ``sts_ready`` falls at the second
+core_clk edge after ``ctl_start``. Words after the last one that a run needs,
+or after an abort, are discarded at up to one per cycle.
 
 ``ctl_start`` and ``ctl_abort`` reach all four channels in the same cycle. A
 run starts at the edge after the one that samples ``ctl_start``, and the

@@ -88,6 +88,11 @@ if {$::env(VIEWS_TASK) eq "pins"} {
   if {[llength $partitions] == 0} {
     error "no instance of dcu_channel"
   }
+  # A pin's slack takes the largest reconvergence credit that its launch
+  # clock could earn, which through a view is more than any of its paths earns
+  # (28 ps at u_channel2/rdo_data[50], run top-1.3). Both sides share the clock
+  # path up to the partition's pin, so the credit is left out of both.
+  set sta_crpr_enabled 0
   report_checks -path_delay min_max -group_path_count 1 > /dev/null
   foreach partition $partitions {
     set instance [get_full_name $partition]

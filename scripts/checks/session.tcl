@@ -19,29 +19,38 @@ if {$::env(CHECK_DB) ne ""} {
   link_design $::env(CHECK_TOP)
 }
 
+# parasitics: each level's SPEF on every instance of it; a trial run without
+# them takes estimates from the placement, or goes without wires
+proc read_parasitics {} {
+  if {$::env(CHECK_SPEFS) eq "" && $::env(CHECK_DB) ne ""} {
+    source $::platform/setRC.tcl
+    estimate_parasitics -placement
+  }
+  foreach {module spef} $::env(CHECK_SPEFS) {
+    if {$module eq $::env(CHECK_TOP)} {
+      read_spef $spef
+      continue
+    }
+    set copies [get_cells -hierarchical -filter "ref_name == $module"]
+    if {[llength $copies] == 0} {
+      error "no instance of $module for $spef"
+    }
+    foreach copy $copies {
+      read_spef -path [get_full_name $copy] $spef
+    }
+  }
+}
+
+# The SPEF goes in ahead of the constraints, so that each port budget counts
+# from the register nearest the mean of the routed arrivals, as in sign-off,
+# and again after them, since a load that they set reaches no net read before.
+read_parasitics
+
 # constraints, with the tree built as in sign-off
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 
-# parasitics: each level's SPEF on every instance of it; a trial run without
-# them takes estimates from the placement, or goes without wires
-if {$::env(CHECK_SPEFS) eq "" && $::env(CHECK_DB) ne ""} {
-  source $platform/setRC.tcl
-  estimate_parasitics -placement
-}
-foreach {module spef} $::env(CHECK_SPEFS) {
-  if {$module eq $::env(CHECK_TOP)} {
-    read_spef $spef
-    continue
-  }
-  set copies [get_cells -hierarchical -filter "ref_name == $module"]
-  if {[llength $copies] == 0} {
-    error "no instance of $module for $spef"
-  }
-  foreach copy $copies {
-    read_spef -path [get_full_name $copy] $spef
-  }
-}
+read_parasitics
 
 # Every driver with loads must be annotated; CTS dummy loads and tie cells
 # whose outputs drive no net have no parasitics to annotate.

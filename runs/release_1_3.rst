@@ -35,6 +35,19 @@ views                                                   build/dcu_channel/final.
 second build: partition sign-off and own    ``f537866`` the partition's steps of ``make signoff``
 checks; top from synthesis                              (``SIGNOFF_ARGS=--record``); the top's
                                                         build was still running at the end
+second build: top, ECO again from           ``efd9850`` ``make LEVEL=dcu_top
+``11_route``, final, GDS and views                      build/dcu_top/final.gds``, then ``make -j4
+                                                        LEVEL=dcu_top views``
+second build: sign-off of both levels and   ``385e634`` ``make -j2 signoff SIGNOFF_ARGS=--record``
+own checks
+second build: release runs                  ``385e634`` the commands of ``make release``, one
+                                                        level at a time at ``-j 6``, the
+                                                        partition's beside the top's sign-off
+second build: own timing checks again       ``5ae0b4f`` the own steps that use the timing session
+                                                        (insertion, skew, schedule, port skew,
+                                                        clock-path transition, flat timing,
+                                                        views), ``make -j2 -k`` with the
+                                                        sign-off runs left as they were
 ==========================================  ==========  ===========================================
 
 Between ``db2415b`` and ``95cd320`` the partition's ``9_repair`` stage ran
@@ -333,14 +346,155 @@ scan shift                  four chains, 1393, 1393, 1687 and 75 cycles
 scan swap                   4,548 flops, no other change
 ==========================  ==================================================
 
-The top was then built from synthesis on this partition's views. Its tree
-stage upsized two BUFx8 branch buffers (70.3 and 71.8 ps estimated), and the
-worst clock-path edge read 60.7 ps as placement estimates it. Global route
-gave setup +18.4 ps SS and hold +19.6 ps FF (19,381 cells, no overflow), and
-detailed routing ended with 0 violations. The ECO's first round took 142
-cells to slower flavours and set the store clocks, and its incremental route
-ended with one marker, so the stage was routing every signal net again when
-this record was written.
+Top on the second partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top was built from synthesis on the views of ``channel-1.3b`` (run
+``top-1.3b``). Its first ECO stopped with the end of a session while it was
+routing every signal net, and the stage ran again from ``11_route``. The
+times below are those of the complete runs.
+
+=========================  ========  ============================================
+Stage                      Time      Report
+=========================  ========  ============================================
+synthesis                  14 s      5,328 cells
+floorplan to placement     10 min    power grid 4 min, global placement 5.5 min;
+                                     ``7_place``: 18,073 cells, WNS +78.4 ps
+clock tree to repair       3 min     the tree stage upsized two BUFx8 branch
+                                     buffers (70.3 and 71.8 ps estimated);
+                                     repair: 18,373 cells, setup +22.3 ps SS,
+                                     hold +0.3 ps FF
+global route               5 min     19,381 cells, no overflow, setup
+                                     +18.4 ps SS, hold +19.6 ps FF
+detailed route             34 min    0 violations
+ECO                        66 min    round 1: 142 cells to slower flavours for
+                                     hold, the store clocks set, 5 cells added
+                                     and 2 removed, 11 nets routed again; the
+                                     incremental route took 33 min and ended
+                                     its fifth iteration with one marker, and
+                                     the full route of every signal net that
+                                     followed ended with 0; setup +31.1 ps SS,
+                                     hold +4.3 ps FF; round 2 changed nothing
+final and GDS              6.6 min   19,384 cells
+views                      6 min     the Liberty views 5 min a corner, side by
+                                     side
+=========================  ========  ============================================
+
+The stage times add up to 126 minutes to GDS.
+
+``make -j2 signoff SIGNOFF_ARGS=--record`` ran the partition's steps again,
+in the project this time, and then the top's:
+
+.. code-block:: text
+
+   SIGNOFF PASS dcu_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  slack        42 of 42 items passed, 918 s
+   PASS  ir           2 of 2 items passed, 1764 s
+   PASS  routing      6 of 6 items passed, 2582 s
+   PASS  drc          3 of 3 items passed, 2987 s
+           note: 269857 markers lie in 19 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS dcu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The partition's figures equal those of its run above, and its lock check
+passes. The top's setup slack is +91.3 ps (func SS, at ``scan_out[1]``) and
+its hold slack +4.3 ps (func FF). Power is 270.0 mW, and the static drop is
+0.84% on VDD and 0.78% on VSS. Coverage is 99.7% of lines and 99.4% of
+branches, with mutants 28 of 30 and 20 of 20. The top has 4,942 logic cells
+of its own and 75,890 at all levels.
+
+The release runs, the commands of ``make release`` run one level at a time:
+
+.. code-block:: text
+
+   SIGNOFF PASS dcu_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dcu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's own checks:
+
+==========================  ==================================================
+Check                       Result
+==========================  ==================================================
+utilization                 channels 9.984 um at most (10 um)
+hold buffers                7.57% (under 10%)
+SLVT                        9.16% of the top's cells, 4.04% of all levels
+insertion                   core_clk 500.8 ps SS, 304.8 ps FF; cap_clk
+                            209.8 ps SS
+skew, SS                    core_clk 87.3 ps across, 36.9 ps in a partition
+schedule                    all 102 rows
+port skew                   7.4 ps FF
+clock-path transition       67.6 ps (core_clk, SS), both modes, SS and FF
+flat timing                 setup +39.2 ps func SS; hold +5.8 ps func FF,
+                            +14.1 ps shift SS, +6.9 ps shift FF
+scan shift                  every chain of both levels
+scan swap, grid joins,      pass
+xprop, floorplan
+views, top                  every item, 0 optimistic
+views, partition            fails: 4 of 1,000 pins optimistic for hold at
+                            FF, ``exp_req`` of every copy (worst 2.4 ps at
+                            ``u_channel0``); setup and SS hold pass
+==========================  ==================================================
+
+The tree stage's upsizing mended the clock-path transition: ``top-1.3``'s
+82.8 ps branch is gone, and the slowest clock pin of the top is
+``clkbuf_leaf_46_core_clk/A``.
+
+Flat timing first failed in that make run: hold in func at FF read
+-13.8 ps at ``u_sequencer.trigger_sample`` and below zero at 66 endpoints,
+all behind the host upload and sequencer inputs. The own timing session read
+the constraints before the SPEF, and the constraints' port budgets pick the
+register nearest the mean clock arrival as they are read, so the pick was
+made on arrivals without wires. It fell on ``dropped$_SDFF_PN0_``, whose
+routed arrival at FF is 215.0 ps against a routed mean of 283.2 ps. The
+sign-off command reads the SPEF first, and its top run counts from
+``u_upload.head_data[31]$_DFFE_PP_`` (hold +8.2 ps at
+``u_sequencer.trigger_sample``). The session now reads the SPEF ahead of the
+constraints and again after them, and flat timing passes. The flat_timing
+cases of ``tests/run_checks_tests.py`` still give their expected results on
+it, the trial partition failing hold at -68.7 ps.
+
+The views check leaves the reconvergence credit out of the pin slack on both
+sides since ``385e634``: a pin's slack through a view had taken 28 ps more
+credit than any of its paths earns (``u_channel2/rdo_data[50]`` at SS on
+``top-1.3``: 399.9 ps on the path through the view, 416.0 ps flat, and
+427.6 ps as the pin's slack through the view), which made two setup items
+fail there. Its one miss on ``top-1.3b`` is the partition's ``exp_req`` at FF,
+4 of 1,000 pins, with 95.4 ps of hold slack at the load of ``u_channel0``'s
+output through the view against 93.0 ps flat. The view fits each output's
+arcs at 10 and 40 fF and continues the line below 10 fF, while that output
+sees about 1.4 fF at the top (``top-1.3``), so its early edge reads slower
+through the view. As a trial outside the flow, the partition's SS and FF
+views were written again from ``channel-1.3b``'s final database with a third
+point at 0 fF, one corner a session, and with each measured load added to
+the load index of the tables, so that a parent reads the measured value at
+each (with the point at 0 fF alone, the top's SS view missed its own 10 fF
+measurement by up to 0.25 ps). The views check was run with them against
+``top-1.3b``'s flat results:
+
+.. code-block:: text
+
+   before  CHECK views/dcu_channel/func/FF/hold FAIL 4/1000_optimistic_worst_2.4ps view-flat<=0.5ps
+   after   CHECK views/dcu_channel/func/FF/hold PASS 0/1000_optimistic_worst_-0.3ps view-flat<=0.5ps
+
+Every other item still passed, and the top's views written the same way
+passed every item. The flow writes its views at 10 and 40 fF still: a view of
+the partition that changes makes every stage of the top run again, and that
+build was not run.
+
+======================================  ================  ================
+Figure                                  top-1.3           top-1.3b
+======================================  ================  ================
+partition run                           channel-1.3       channel-1.3b
+sign-off                                OPEN, 28 passed   PASS, 29 passed
+setup, worst of every mode (ps)         +79.9             +91.3
+hold, FF (ps)                           +4.2              +4.3
+clock-path transition (ps)              82.8              67.6
+unscheduled skew across, SS (ps)        67.7              87.3
+hold buffers                            6.77%             7.57%
+power at the workload (mW)              269.8             270.0
+detailed routing (min)                  30                34
+ECO (min)                               52                66
+======================================  ================  ================
 
 The partition's flow through placement, the early sign-off of both levels and
 CI ran on this flow: ``bash .ci/run`` in a clean clone of the branch commit
@@ -350,14 +504,18 @@ failed, 519 s.
 Not run or not checked
 ----------------------
 
-- ``make release``, and the top's layout and sign-off on ``channel-1.3b``.
-- The partition's views check on ``channel-1.3b``, which needs a top routed
-  on it.
-- ``python3 tests/run_checks_tests.py`` on ``top-1.3``'s build (with
-  ``channel-1.3``) gave 4 misses: the views of both levels on the good input
-  (they fail, as the own check does on ``top-1.3``), the utilization check of
-  the flow's top floorplan (passes where a failure is expected) and the
+- ``python3 tests/run_checks_tests.py`` ran on ``top-1.3b``'s build in three
+  parts: every case but those of schedule and views with ``--refresh``, the
+  flat_timing cases again once the own session read the SPEF first, and the
+  schedule and views cases. It gave three misses: the partition's views on
+  the good input (they fail, as the own check does), the utilization check
+  of the flow's top floorplan (passes where a failure is expected) and the
   schedule check of the trial tree with the write clocks scheduled (fails,
-  127.6 ps against +96 +-15 ps, where a pass is expected).
-- The ECO's rerouting of nets at the route stage's markers: the route ended
-  clean, so it found no net.
+  129.2 ps against +96 +-15 ps, where a pass is expected; the FF case beside
+  it fails as expected, but on that SS row).
+- The top's own checks that do not use the timing session (utilization, hold
+  buffers, SLVT, scan shift, scan swap, grid joins, xprop, floorplan) ran
+  once, in the make run at ``385e634``.
+- The ECO's rerouting of nets at the route stage's markers: neither level's
+  route ended with a marker, so it found no net.
+- A top built on partition views fitted down to no load.

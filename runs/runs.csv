@@ -32,4 +32,4 @@ top-1.2,dcu_top,final,67.3,0.0,4.1,0,0,50.2,1043.7,89994.4,19220,"release 1.2 bu
 channel-1.3,dcu_channel,final,65.2,0.0,6.1,0,0,56.0,3328.2,9306.6,24117,"release 1.3 build on the mended capture path, from an empty folder (stages at e194cea, d77c844, db2415b and 95cd320; detailed routing 91 min, 0 violations; ECO one capture branch buffer and 7 flops to another flavour, nothing routed again); make signoff --record at 95cd320: SIGNOFF FAIL, 27 checks passed, rtl failed after the scan swap, listed as a tool row, with which a second run gave SIGNOFF OPEN, 28 passed; every own check passes; setup +65.2 ps, hold +6.1 ps FF; see release_1_3.rst"
 top-1.3,dcu_top,final,79.9,0.0,4.2,0,0,50.1,1032.6,89994.4,19113,"release 1.3 top on channel-1.3's views, from synthesis (stages to detailed routing at 95cd320, ECO and later at 5788e17; 103 min to GDS, detailed routing 30, ECO 52 in two routed rounds, 0 markers); sign-off with --record: SIGNOFF OPEN, 28 passed, levels open as the partition's run is; flat timing passes (hold +2.6 ps func FF); clock-path transition 82.8 ps at SS and the views check fail; see release_1_3.rst"
 channel-1.3b,dcu_channel,final,39.2,0.0,6.3,0,0,56.2,3344.5,9306.6,24292,"release 1.3 partition again, synthesis keeping every register (19,030 cells), from an empty folder on the files of 2e1687c (224 min to GDS); detailed routing 53 min, 0 violations; ECO 150 min in two routed rounds: DRT-1231 in the first incremental route, then the full route of every signal net (0 markers, 32 pins over the slew limit), and one buffer whose incremental route cleared 390 M1 and M2 spacing markers in five iterations; sign-off with --record: SIGNOFF PASS, 27 checks, rtl 4,549 of 4,549 registers; every own check passes; see release_1_3.rst"
-top-1.3b,dcu_top,10_grt,18.4,0.0,19.6,0,-,50.2,1392.3,89994.4,19381,"release 1.3 top on channel-1.3b's views, from synthesis at the files of 2e1687c; the tree stage upsized two BUFx8 branch buffers (worst clock-path edge 60.7 ps estimated); detailed routing 0 violations; the ECO's first incremental route ended with one marker and the stage was routing every signal net again when recorded; no sign-off yet"
+top-1.3b,dcu_top,final,91.3,0.0,4.3,0,0,50.2,1058.8,89994.4,19384,"release 1.3 top on channel-1.3b's views, from synthesis (stages to detailed routing at 2e1687c, ECO again from 11_route and later at efd9850, the same flow files; 126 min of stage time to GDS, detailed routing 34, ECO 66: the first incremental route ended with one marker and every signal net was routed again, 0 markers); make signoff --record at 385e634: SIGNOFF PASS at both levels (dcu_channel 28 checks, dcu_top 29), and the release runs pass; own checks pass but the partition's views (exp_req hold at FF, 2.4 ps optimistic); flat timing passes (hold +5.8 ps func FF) with the own session of 5ae0b4f; see release_1_3.rst"

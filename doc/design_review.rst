@@ -172,7 +172,8 @@ why it is still open.
        over the partitions, M8 on the partition's M6 pin pairs and M9 every
        8.64 um, sign-off's ir check passes at both levels: the partition
        0.84% (VDD) and 0.71% (VSS) fed only at those joins (run
-       ``channel-1.0``), the top 0.84% (VDD) and 0.78% (VSS) against 2% (run ``top-1.1``)
+       ``channel-1.3b``), the top 0.84% (VDD) and 0.78% (VSS) against 2% (run
+       ``top-1.3b``)
    * - SR-1
      - Words captured before the trigger wait in the FIFO, and the run
        starts on them, so its first samples are from before the trigger.
@@ -225,7 +226,7 @@ why it is still open.
        at the points where the top's M7 straps cross them.
      - Sign-off ir at both levels with those feed points.
      - passed: sign-off ir at both levels with those feed points (runs
-       ``channel-1.0`` and ``top-1.1``)
+       ``channel-1.3b`` and ``top-1.3b``)
    * - SR-6
      - No bound was set on when a reply arrives, and a node with its core side
        in reset did not answer. A request sent while a reply was still on

@@ -410,6 +410,10 @@ The release runs, the commands of ``make release`` run one level at a time:
    SIGNOFF PASS dcu_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS dcu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
+``make handoff`` then wrote the hand-off folder of each level from this
+build (GDS, abstract, netlist, SPEF and Liberty views of SS, TT and FF, and
+the constraints of both modes), with its checksums.
+
 The top's own checks:
 
 ==========================  ==================================================

@@ -28,7 +28,7 @@ The record is `runs/release_1_3.rst`.
 Release 1.2 (commit `4ca1d6c`) signed off both levels on the RTL before the
 mend: `SIGNOFF PASS dcu_channel: 28 passed` (run `channel-1.2`) and `SIGNOFF
 PASS dcu_top: 29 passed` (run `top-1.2`), with the two views checks failing
-on one path (see Open); its record is `runs/release_1_2.rst`. Figures below
+on one path; its record is `runs/release_1_2.rst`. Figures below
 name the run that made them; the runs are in `runs/runs.csv`, with records
 beside it.
 
@@ -102,9 +102,10 @@ Open:
   with a third point at 0 fF, a trial outside the flow, had no optimistic
   pin against the same flat results (the worst hold at FF 0.3 ps
   pessimistic), and the top's views with that point passed too. Taking the
-  point into the flow needs the top built again, since every stage of the top reads the partition's views. The top's
-  sign-off times the partitions by their views as they are, and flat timing,
-  which times the routed wires of both levels, passes. It is listed in
+  point into the flow needs the top built again, since every stage of the
+  top reads the partition's views. The top's sign-off times the partitions
+  by their views as they are, and flat timing, which times the routed wires
+  of both levels, passes. It is listed in
   `signoff/pending`, and the integration notes give the margin that chip
   integration should take at that output.
 - The ECO stage's routing again of nets at the route stage's markers has not

@@ -65,7 +65,7 @@ Figures are from `channel-1.3b` and `top-1.3b`, the layout of this commit.
 | Block's logic cells, all levels (sign-off's `all_levels_cells`) | 111,000 estimated | 75,890 | `top-1.3b` |
 | Build time to GDS, 8 threads | reported | partition 224 min of stage time (detailed routing 53, ECO 150); top 126 min (detailed routing 34, ECO 66) | `channel-1.3b`, `top-1.3b` |
 | Sign-off with the release bars (`make release`) | SIGNOFF PASS | SIGNOFF PASS at both levels: partition 29 checks, top 30 (the commands of `make release`, one level at a time) | `channel-1.3b`, `top-1.3b` |
-| CI (`bash .ci/run`) | about 20 minutes | 8.2 minutes, 10 passed, 0 failed (CI_JOBS=4, beside a sign-off run) | clean clone of commit `5ae0b4f`, empty HOME |
+| CI (`bash .ci/run`) | about 20 minutes | 6.9 minutes, 10 passed, 0 failed (CI_JOBS=4) | clean clone of commit `7dd5e5e`, empty HOME |
 
 The partition's outline is 97.632 x 97.68 um and the top's 212.976 x
 426.0 um. Timing that touches the SRAMs rests on their typical-only views

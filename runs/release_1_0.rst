@@ -1,6 +1,18 @@
 Release 1.0 run
 ===============
 
+Release 1.0 carries the upload mend of commit ``f37255f`` into the top's
+layout. The upload had lowered ``host_up_ready`` as soon as a READOUT or ARM
+waited at its head, and took one more word only if it came in the next
+cycle, while the interface holds up to two such commands (interface, section
+Upload stream). The gate-level simulation of the routed top in the first
+release run failed ``test=readout`` on it (Release run, section Top), which
+the RTL bench had not shown, since it drove the host inputs at the clock
+edge. The bench now drives every synchronous input 0.1 ns after its edge, and
+a bench stage that presents a READOUT eight cycles behind a waiting one fails
+the old RTL (at 7423.4 ns with the default seed). The upload sits in the top,
+so the partition's build below did not need the mend.
+
 Runs ``channel-1.0`` and ``top-1.0`` are one build in a clone of the
 repository whose ``build`` started empty, at 8 threads a stage. The stages
 ran at three commits, and none of them changed a stage's inputs between the

@@ -142,20 +142,26 @@ port (the clock-path transition limit of the specification) and 100 ps at a
 data pin. A parent must meet them, and the sign-off slew check holds it to
 them.
 
-Each output is measured at two loads, 10 fF (the output load of the
-constraints) and 40 fF, with the wire inside the level from its driver to the
-pin. The tool's tables hold the driving cell alone, without that wire, so an
-output of release 1.1's partition whose top wire had 16 fF read its far end
-51 ps of slew faster through the view than flat (``u_channel2/exp_req`` at FF,
-run ``top-1.1``). Both the clock-to-output delays and the output transitions
-are therefore fitted to the measured values at the two loads plus the pin's
-own capacitance, where the parent reads them, interpolated between them and
-continued in a straight line beyond. Below 10 fF the late delay keeps its
-correction, and so does a transition that the line would take to zero. Each output states the larger load
-plus its own capacitance as its ``max_capacitance``, and a parent must not
-load it more. The measuring session reads the level's SPEF again after it
-sets each load, since OpenROAD drops a port net's parasitics when a load is
-set on the port after them.
+At both levels each output is measured with no load, at 10 fF (the output
+load of the constraints) and at 40 fF, with the wire inside the level from its
+driver to the pin. The tool's tables hold the driving cell alone, without that
+wire, so an output of release 1.1's partition whose top wire had 16 fF read
+its far end 51 ps of slew faster through the view than flat
+(``u_channel2/exp_req`` at FF, run ``top-1.1``). Both the clock-to-output
+delays and the output transitions are therefore fitted to the measured values
+at the three loads plus the pin's own capacitance, where the parent reads
+them, interpolated between them and continued in a straight line beyond.
+Below the lowest load the late delay keeps its correction, and so does a
+transition that the line would take to zero. The measured loads are added to
+each table's load index, so a parent reads the measured values exactly at
+those loads, and a table holds more points than its template. The point with
+no load is needed because most of the partition's outputs see less than 2 fF
+at the top, and a line continued below 10 fF made the early edge at
+``u_channel0/exp_req`` 31 ps slower than flat at FF (run ``top-1.3``). Each
+output states the largest load plus its own capacitance as its
+``max_capacitance``, and a parent must not load it more. The measuring
+session reads the level's SPEF again after it sets each load, since OpenROAD
+drops a port net's parasitics when a load is set on the port after them.
 
 The parent derates a view's arcs by the level's own global factors (0.95
 early and 1.05 late, which the sign-off command asks of every cell), so each

@@ -115,25 +115,32 @@ def table_values(text, table):
 def fitted(text, table, points, hold_below):
     """the table moved by the difference to measured (load, value) points,
     which is interpolated between them and extended beyond them in a straight
-    line; below the first point it is held when hold_below is set"""
+    line; below the first point it is held when hold_below is set; the points'
+    loads join the table's index"""
     points = sorted((load, value - at_load(text, table, load)) for load, value in points)
     index, values = table_values(text, table)
-    moved = []
-    for load, value in zip(index, values):
+
+    def shift(load):
         if load <= points[0][0] and hold_below:
-            moved.append(value + points[0][1])
-            continue
+            return points[0][1]
         place = min(max(bisect.bisect_left([point[0] for point in points], load), 1), len(points) - 1)
         (low, low_shift), (high, high_shift) = points[place - 1], points[place]
-        moved.append(value + low_shift + (high_shift - low_shift) * (load - low) / (high - low))
+        return low_shift + (high_shift - low_shift) * (load - low) / (high - low)
+
+    # The shift bends at each measured load, while a parent interpolates only
+    # between the table's loads, so the measured loads are added to them and
+    # the view gives the measured value at each.
+    loads = sorted(set(index) | {load for load, _ in points if min(abs(load - other) for other in index) > 1e-4})
+    moved = [at_load(text, table, load) + shift(load) for load in loads]
     # A transition continued downward below the lowest load can fall to
     # nothing (a top output's early fall did); it is held there instead.
     if "transition" in table and min(moved) <= 0 and not hold_below:
         return fitted(text, table, [(load, value + at_load(text, table, load)) for load, value in points], True)
     if "transition" in table and min(moved) <= 0:
         raise SystemExit(f"the fitted {table} falls to {min(moved):.3f} ps: {text[:200]}")
-    match = re.search(rf'({table}\([^)]*\)\s*\{{\s*index_1\("[^"]+"\);\s*values\(")([^"]+)', text, re.S)
-    return text[:match.start(2)] + ",".join(f"{value:.5f}" for value in moved) + text[match.end(2):]
+    match = re.search(rf'({table}\([^)]*\)\s*\{{\s*index_1\(")([^"]+)("\);\s*values\(")([^"]+)', text, re.S)
+    return (text[:match.start(2)] + ", ".join(f"{load:.5f}" for load in loads) + match.group(3)
+            + ",".join(f"{value:.5f}" for value in moved) + text[match.end(4):])
 
 
 def pin_capacitances(lines):

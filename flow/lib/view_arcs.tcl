@@ -1,8 +1,8 @@
 # margins and clock-to-output delays of a view's arcs, as write_timing_model
 # measures them: from an input delay of 0 at the pin alone, or an output delay
 # of 0 at the pin alone, on the clock of the arc's related pin. Outputs are
-# measured at two loads, between which the view's delays and transitions are
-# fitted.
+# measured at several loads, between which the view's delays and transitions
+# are fitted.
 
 proc port_clock {port_name} {
   foreach clock [all_clocks] {

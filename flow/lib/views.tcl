@@ -65,6 +65,11 @@ switch $view {
     read_spef $build/$top.$corner.spef
     set model $build/$top.$corner.model.lib
     set arcs [exec python3 $flow_root/lib/view_arcs.py arcs $model]
+
+    # every output is also measured with no load, because most partition
+    # outputs see under 2 fF at the top, and a fit continued below 10 fF made
+    # the early edge at u_channel0/exp_req 31 ps slower than flat at FF (run top-1.3)
+    set view_output_loads_ff [lsort -real -unique [concat 0 $view_output_loads_ff]]
     write_view_arcs [split $arcs "\t\n"] $build/$top.$corner.spef $build/$top.$corner.arcs.tsv [clock_limits] $view_input_transition_ps
     set clock_transitions {}
     dict for {clock limit} [clock_limits] {

@@ -180,8 +180,8 @@ arc with the same measurement on the flat design from the top's ports, reading
 the view's tables at 10 fF plus the pin's own capacitance, as a parent does. It
 fails on any pin at which a view is optimistic by more than 0.5 ps.
 
-Run on the routed design of release 1.3 (runs ``channel-1.3b`` and
-``top-1.3b``), with its own views, the check gave the figures below, in
+Run on the routed design of release 1.4 (runs ``channel-1.4`` and
+``top-1.4``), with its own views, the check gave the figures below, in
 ``func`` (``shift`` gave the same but for fewer pins). Pessimism is the
 view's margin over the design's, as a median over the pins or arcs compared
 and at the largest.
@@ -191,27 +191,21 @@ Level      Corner  Comparison                  Compared     Pessimism,  Optimist
                                                             median and  pins or
                                                             largest     arcs
 =========  ======  ==========================  ===========  ==========  =========
-partition  SS      setup, slack through pin    1,012 pins   18.8, 54.5  0
-partition  SS      hold, slack through pin     1,000 pins   8.4, 37.0   0
-partition  FF      setup, slack through pin    1,012 pins   13.6, 40.8  0
-partition  FF      hold, slack through pin     1,000 pins   6.5, 22.7   4
-top        SS      setup check                 702 arcs     34.4, 61.5  0
-top        SS      hold check                  702 arcs     14.9, 44.4  0
-top        SS      clock to output, min / max  184 arcs     0.0 / 21.6  0 / 0
-top        FF      setup check                 702 arcs     21.9, 46.3  0
-top        FF      hold check                  702 arcs     8.4, 26.4   0
-top        FF      clock to output, min / max  184 arcs     0.0 / 13.6  0 / 0
+partition  SS      setup, slack through pin    1,012 pins   18.4, 46.4  0
+partition  SS      hold, slack through pin     1,000 pins   8.4, 37.1   0
+partition  FF      setup, slack through pin    1,012 pins   13.4, 31.1  0
+partition  FF      hold, slack through pin     1,000 pins   6.5, 22.6   0
+top        SS      setup check                 702 arcs     34.4, 61.6  0
+top        SS      hold check                  702 arcs     14.9, 45.5  0
+top        SS      clock to output, min / max  184 arcs     0.0 / 21.4  0 / 0
+top        FF      setup check                 702 arcs     21.9, 45.8  0
+top        FF      hold check                  702 arcs     8.4, 26.7   0
+top        FF      clock to output, min / max  184 arcs     0.0 / 13.2  0 / 0
 =========  ======  ==========================  ===========  ==========  =========
 
-The partition's view is optimistic at one output. The minimum
-clock-to-output of ``exp_req`` reads up to 2.4 ps later at FF through the
-view than in the routed design (95.4 against 93.0 ps of hold slack at the top's
-request register behind ``u_channel0``), in every copy. That output sees under
-2 fF at the top, below the 10 fF at which the view's fit begins, and the fit
-continued below it makes the early edge slower than the design's. Until the
-views are fitted down to no load, chip integration should time the minimum
-clock-to-output of ``exp_req`` with 3 ps less than the view gives. Every other
-pin and arc is pessimistic.
+No pin or arc is optimistic. The least margin is the partition's hold at
+FF, where the worst pin through the view equals the routed design to under
+0.05 ps.
 
 Clocks and resets
 -----------------

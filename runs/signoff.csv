@@ -16,16 +16,16 @@ dcu_channel,timed_endpoints,19790
 dcu_channel,wire_length_um,123542
 dcu_top,bench_peak_samples_per_cycle,4
 dcu_top,bench_samples_per_cycle,3.9073
-dcu_top,cell_area_um2,1058.77
+dcu_top,cell_area_um2,1066.83
 dcu_top,core_area_um2,89994.4
 dcu_top,die_area_um2,90727.8
 dcu_top,excepted_endpoints,416
 dcu_top,exceptions,6
-dcu_top,hold_slack_ns,0.00433
+dcu_top,hold_slack_ns,0.004741
 dcu_top,max_delays_ns,10.8889
 dcu_top,period_ns,0.8889
-dcu_top,power_mw,269.955
-dcu_top,setup_slack_ns,0.091342
+dcu_top,power_mw,270.004
+dcu_top,setup_slack_ns,0.099398
 dcu_top,synth_cells,5328
 dcu_top,timed_endpoints,7544
-dcu_top,wire_length_um,153449
+dcu_top,wire_length_um,152303

@@ -1,0 +1,139 @@
+Release 1.4 run
+===============
+
+Release 1.4 changes how a level's timing views are written: every output is
+measured with no load as well as at 10 and 40 fF, and the measured loads join
+each table's load index (the integration notes, section Timing views). The
+partition's layout is that of ``channel-1.3b``, unchanged; its views were
+written again from its final database (run ``channel-1.4``), and the top was
+built again on them from its floorplan (run ``top-1.4``), since the partition's
+slow view is an input of every top stage. The RTL is that of release 1.3.
+
+make decides by content, so each stage is listed under the commit whose files
+it ran on. The build folder was a copy of ``channel-1.3b``'s and
+``top-1.3b``'s, whose stamps make compared; synthesis of both levels and every
+partition stage found their inputs unchanged.
+
+==========================================  ==========  ===========================================
+Step                                        Commit      What ran
+==========================================  ==========  ===========================================
+partition views                             ``e37e559`` ``make -j4 LEVEL=dcu_channel views``: the
+                                                        abstract, netlist and SPEF came out equal
+                                                        to ``channel-1.3b``'s, the Liberty views
+                                                        changed
+top, floorplan to GDS and views             ``e37e559`` ``make LEVEL=dcu_top build/dcu_top/final.gds``,
+                                                        then ``make -j4 LEVEL=dcu_top views``
+sign-off of both levels and own checks      ``e37e559`` ``make -j2 signoff SIGNOFF_ARGS=--record``
+partition release run                       ``e37e559`` the partition's command of ``make release``
+                                                        at ``-j 6``, beside the top's sign-off
+==========================================  ==========  ===========================================
+
+A first ``make -j2 signoff`` from a second checkout outside the project was
+stopped ten minutes into the top's run, since its lock check had nothing to
+compare there (the partition's run said 27 passed, lock not applicable); the
+runs below were made inside the project.
+
+Top
+---
+
+=========================  ========  ============================================
+Stage                      Time      Report
+=========================  ========  ============================================
+floorplan to placement     7.4 min   ``7_place``: 18,069 cells, WNS +74.2 ps
+clock tree to repair       2.2 min   repair: 18,487 cells, setup +31.7 ps SS,
+                                     hold 0.0 ps FF
+global route               3.6 min   19,483 cells, no overflow, setup +18.6 ps
+                                     SS, hold +20.0 ps FF
+detailed route             24.5 min  0 violations
+ECO                        49.6 min  round 1: 192 cells to slower flavours for
+                                     hold, 5 cells added and 2 removed, 12 nets
+                                     routed again, 0 markers (24 min); round 2:
+                                     8 flavour changes, no net routed again, but
+                                     the detailed route ran over the whole die
+                                     all the same (23 min); setup +19.5 ps SS,
+                                     hold +4.7 ps FF
+final and GDS              7.0 min   19,486 cells
+views                      6 min     the Liberty views side by side
+=========================  ========  ============================================
+
+The stage times add up to 94 minutes from the floorplan to GDS.
+
+Sign-off:
+
+.. code-block:: text
+
+   SIGNOFF PASS dcu_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  slack        42 of 42 items passed, 1259 s
+   PASS  ir           2 of 2 items passed, 1825 s
+   PASS  routing      6 of 6 items passed, 2836 s
+   SIGNOFF PASS dcu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The partition's figures equal those of ``channel-1.3b`` (setup +39.2 ps SS,
+hold +6.3 ps FF, 57.2 mW). The top's setup slack is +99.4 ps (func SS,
+``host_dn_ready`` to ``u_download.skid_data[28]``) and its hold slack +4.7 ps
+(FF, ``scan_in[3]`` to ``u_channel1/scan_in[2]``). Power is 270.0 mW and the
+static drop 0.84% on VDD and 0.78% on VSS.
+
+The partition's release run:
+
+.. code-block:: text
+
+   SIGNOFF PASS dcu_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The own checks, all 29 steps of ``make signoff``, passed:
+
+==========================  ==================================================
+Check                       Result
+==========================  ==================================================
+utilization                 channels 9.5 um at most (10 um)
+hold buffers                8.25% (under 10%)
+SLVT                        9.65% of the top's cells, 4.09% of all levels
+insertion                   core_clk 510.5 ps SS, 313.3 ps FF; cap_clk
+                            209.6 ps SS
+skew, SS                    core_clk 94.3 ps across, 36.9 ps in a partition
+schedule                    all 102 rows
+port skew                   7.4 ps FF
+clock-path transition       58.8 ps (core_clk, SS), both modes, SS and FF
+flat timing                 setup +39.2 ps func SS; hold +5.8 ps func FF,
+                            +16.0 ps func SS, +6.9 ps shift FF
+views, partition            every item, 0 optimistic; hold at FF worst 0.0 ps
+                            pessimistic, 6.5 ps median
+views, top                  every item, 0 optimistic
+==========================  ==================================================
+
+The partition's view is no longer optimistic at ``exp_req``: the item that
+failed on ``top-1.3b`` now reads
+
+.. code-block:: text
+
+   CHECK views/dcu_channel/func/FF/hold PASS 0/1000_optimistic_worst_-0.0ps view-flat<=0.5ps
+
+======================================  ================  ================
+Figure                                  top-1.3b          top-1.4
+======================================  ================  ================
+partition views                         10 and 40 fF      0, 10 and 40 fF
+sign-off                                PASS, 29 passed   PASS, 29 passed
+setup, worst of every mode (ps)         +91.3             +99.4
+hold, FF (ps)                           +4.3              +4.7
+partition views check                   4 pins fail       pass
+clock-path transition (ps)              67.6              58.8
+unscheduled skew across, SS (ps)        87.3              94.3
+hold buffers                            7.57%             8.25%
+power at the workload (mW)              270.0             270.0
+detailed routing (min)                  34                24.5
+ECO (min)                               66                49.6
+======================================  ================  ================
+
+Not run or not checked
+----------------------
+
+- The top's release run (the top's command of ``make release``) was started
+  after the top's sign-off run and had not ended when this record was
+  written; ``top-1.3b``'s release run passed on the views of release 1.3.
+- ``make handoff`` and ``make handoff-figures`` were not run on this build:
+  the hand-off folders and the specification's hand-off tables are those of
+  release 1.3 (runs ``channel-1.3b`` and ``top-1.3b``).
+- ``python3 tests/run_checks_tests.py`` was not run on this build.
+- The ECO's second round changed only cell flavours, whose pins and outlines
+  equal those they replace, and still ran the detailed router over the whole
+  die for 23 minutes.

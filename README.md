@@ -16,15 +16,18 @@ The RTL at this commit carries the capture-path mend of release 1.3 (the
 specification, section RTL freeze): a word held in the capture port
 registers by a stopped capture clock is discarded outside its run, and the
 capture side follows its core side's resets with core_clk stopped. Release
-1.3 is signed off at both levels on the flow at this commit, whose synthesis
-keeps a flop for every register. `make signoff SIGNOFF_ARGS=--record` gave
-`SIGNOFF PASS dcu_channel: 28 passed` (run `channel-1.3b`) and `SIGNOFF PASS
-dcu_top: 29 passed` (run `top-1.3b`, built on that partition), and the
-sign-off command's release runs passed at both levels. Every own check
-passes except the views check, since the partition's timing view is
-optimistic for hold at FF by up to 2.4 ps at its `exp_req` output (see Open).
-The record is `runs/release_1_3.rst`.
+1.4 is signed off at both levels on the flow at this commit, which measures
+each output of a timing view with no load as well as at 10 and 40 fF. `make
+signoff SIGNOFF_ARGS=--record` gave `SIGNOFF PASS dcu_channel: 28 passed`
+(run `channel-1.4`: the routed partition of `channel-1.3b` with its views
+written again) and `SIGNOFF PASS dcu_top: 29 passed` (run `top-1.4`, built
+again from its floorplan on those views), and every own check passes. The
+partition's release run passed; the top's had not ended when this was
+written (see Open). The record is `runs/release_1_4.rst`.
 
+Release 1.3 (runs `channel-1.3b` and `top-1.3b`) passed sign-off and the
+release runs at both levels, with the partition's views check failing at
+`exp_req`; its record is `runs/release_1_3.rst`.
 Release 1.2 (commit `4ca1d6c`) signed off both levels on the RTL before the
 mend: `SIGNOFF PASS dcu_channel: 28 passed` (run `channel-1.2`) and `SIGNOFF
 PASS dcu_top: 29 passed` (run `top-1.2`), with the two views checks failing
@@ -34,51 +37,54 @@ beside it.
 
 ## Targets and results
 
-Figures are from `channel-1.3b` and `top-1.3b`, the layout of this commit.
+Figures are from `channel-1.4` and `top-1.4`, the layout of this commit;
+`channel-1.4` is the routed partition of `channel-1.3b`, whose layout
+figures it keeps.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, `dcu_channel` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `channel-1.3b` |
-| Sign-off, `dcu_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `top-1.3b` |
-| Sustained throughput, `bench_samples_per_cycle` | at least 3.9 | 3.9073 | `channel-1.3b`, `top-1.3b` |
-| Peak throughput, `bench_peak_samples_per_cycle` | 4.0 | 4.0000, no FIFO overflow | `channel-1.3b`, `top-1.3b` |
-| Coverage, lines and branches | 90% | partition 99.6%, 99.2%; top 99.7%, 99.4% | `channel-1.3b`, `top-1.3b` |
-| Mutants caught (drawn, control) | 26 of 30, 14 of 20 | partition 30, 18; top 28, 20 | `channel-1.3b`, `top-1.3b` |
-| Setup / hold slack, every mode and corner | not negative | partition +39.2 / +6.3 ps; top +91.3 / +4.3 ps | `channel-1.3b`, `top-1.3b` |
-| Flat timing across the levels | not negative | setup +39.2 ps func SS; hold +5.8 ps func FF, +14.1 ps shift SS, +6.9 ps shift FF | own check, `top-1.3b` |
-| core_clk insertion, top root to any sink | at most 595 ps | 500.8 ps SS, 304.8 ps FF; partition alone 230.1 ps SS | own check, `top-1.3b`, `channel-1.3b` |
-| cap_clk insertion | at most 350 ps | 209.8 ps SS; partition alone 207.1 ps SS | own check, `top-1.3b`, `channel-1.3b` |
-| Unscheduled skew, in a partition / across | 80 / 100 ps | partition 36.8 ps SS (`channel-1.3b`); across 87.3 ps SS (`top-1.3b`) | own check |
-| Clock-path transition, every tree pin, both modes, SS and FF | at most 80 ps | partition 58.8 ps, top 67.6 ps (core_clk, SS) | own check, `channel-1.3b`, `top-1.3b` |
-| Schedule, routed arrivals against SS and FF targets | within 15 ps, none over 150 ps | partition, every row within target, capture registers -92.8 / -89.6 ps SS against -100 (`channel-1.3b`); top, all 102 rows (`top-1.3b`) | own check |
-| Port-register skew per capture channel | 80 ps | 7.4 ps FF | own check, `channel-1.3b`, `top-1.3b` |
-| Timing views, never optimistic against the routed design | 0.5 ps | not met: the partition's view is optimistic for hold at FF at 4 of 1,000 pins, `exp_req` of every copy (worst 2.4 ps at `u_channel0`); every other item of both levels passes | own check, `top-1.3b` |
-| Hold buffers, share of standard-cell area | under 8% / 10% | partition 6.24%, top 7.57% | own check, `channel-1.3b`, `top-1.3b` |
-| SLVT share of cells | at most 32% | partition 3.59%, top 9.16% (4.04% of all levels) | own check, `channel-1.3b`, `top-1.3b` |
+| Sign-off, `dcu_channel` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `channel-1.4` |
+| Sign-off, `dcu_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `top-1.4` |
+| Sustained throughput, `bench_samples_per_cycle` | at least 3.9 | 3.9073 | `channel-1.4`, `top-1.4` |
+| Peak throughput, `bench_peak_samples_per_cycle` | 4.0 | 4.0000, no FIFO overflow | `channel-1.4`, `top-1.4` |
+| Coverage, lines and branches | 90% | partition 99.6%, 99.2%; top 99.7%, 99.4% | `channel-1.4`, `top-1.4` |
+| Mutants caught (drawn, control) | 26 of 30, 14 of 20 | partition 30, 18; top 28, 20 | `channel-1.4`, `top-1.4` |
+| Setup / hold slack, every mode and corner | not negative | partition +39.2 / +6.3 ps; top +99.4 / +4.7 ps | `channel-1.4`, `top-1.4` |
+| Flat timing across the levels | not negative | setup +39.2 ps func SS; hold +5.8 ps func FF, +16.0 ps shift SS, +6.9 ps shift FF | own check, `top-1.4` |
+| core_clk insertion, top root to any sink | at most 595 ps | 510.5 ps SS, 313.3 ps FF; partition alone 230.1 ps SS | own check, `top-1.4`, `channel-1.4` |
+| cap_clk insertion | at most 350 ps | 209.6 ps SS; partition alone 207.1 ps SS | own check, `top-1.4`, `channel-1.4` |
+| Unscheduled skew, in a partition / across | 80 / 100 ps | partition 36.8 ps SS (`channel-1.4`); across 94.3 ps SS (`top-1.4`) | own check |
+| Clock-path transition, every tree pin, both modes, SS and FF | at most 80 ps | partition 58.8 ps, top 58.8 ps (core_clk, SS) | own check, `channel-1.4`, `top-1.4` |
+| Schedule, routed arrivals against SS and FF targets | within 15 ps, none over 150 ps | partition, every row within target, capture registers -92.8 / -89.6 ps SS against -100 (`channel-1.4`); top, all 102 rows (`top-1.4`) | own check |
+| Port-register skew per capture channel | 80 ps | 7.4 ps FF | own check, `channel-1.4`, `top-1.4` |
+| Timing views, never optimistic against the routed design | 0.5 ps | every item of both levels, 0 optimistic; least margin 0.0 ps (partition, hold at FF) | own check, `top-1.4` |
+| Hold buffers, share of standard-cell area | under 8% / 10% | partition 6.24%, top 8.25% | own check, `channel-1.4`, `top-1.4` |
+| SLVT share of cells | at most 32% | partition 3.59%, top 9.65% (4.09% of all levels) | own check, `channel-1.4`, `top-1.4` |
 | Partition utilization, routed | 56% | 56.17% | `channel-1.3b` |
-| Top channel widths | at most 10 um | 9.984 um | own check, `top-1.3b` |
-| Static drop, partition / top | 1% / 2% | 0.84% / VDD 0.84%, VSS 0.78% | `channel-1.3b`, `top-1.3b` |
-| DRC, routing markers | none beyond a stock block's | 0 markers at both levels; drc and lvs pass | `channel-1.3b`, `top-1.3b` |
-| Power at the workload | reported | partition 57.2 mW, top 270.0 mW | `channel-1.3b`, `top-1.3b` |
+| Top channel widths | at most 10 um | 9.984 um | own check, `top-1.4` |
+| Static drop, partition / top | 1% / 2% | 0.84% / VDD 0.84%, VSS 0.78% | `channel-1.4`, `top-1.4` |
+| DRC, routing markers | none beyond a stock block's | 0 markers at both levels; drc and lvs pass | `channel-1.4`, `top-1.4` |
+| Power at the workload | reported | partition 57.2 mW, top 270.0 mW | `channel-1.4`, `top-1.4` |
 | Partition cells | 25,000 planned, 50,000 limit | 19,030 synthesized, 24,292 routed | `channel-1.3b` |
-| Top's own logic cells (sign-off's `logic_cells`) | 11,000 estimated | 4,942 | `top-1.3b` |
-| Block's logic cells, all levels (sign-off's `all_levels_cells`) | 111,000 estimated | 75,890 | `top-1.3b` |
-| Build time to GDS, 8 threads | reported | partition 224 min of stage time (detailed routing 53, ECO 150); top 126 min (detailed routing 34, ECO 66) | `channel-1.3b`, `top-1.3b` |
-| Sign-off with the release bars (`make release`) | SIGNOFF PASS | SIGNOFF PASS at both levels: partition 29 checks, top 30 (the commands of `make release`, one level at a time) | `channel-1.3b`, `top-1.3b` |
-| CI (`bash .ci/run`) | about 20 minutes | 6.9 minutes, 10 passed, 0 failed (CI_JOBS=4) | clean clone of commit `7dd5e5e`, empty HOME |
+| Top's own logic cells (sign-off's `logic_cells`) | 11,000 estimated | 4,942 | `top-1.4` |
+| Block's logic cells, all levels (sign-off's `all_levels_cells`) | 111,000 estimated | 75,890 | `top-1.4` |
+| Build time to GDS, 8 threads | reported | partition 224 min of stage time (detailed routing 53, ECO 150); top 94 min from the floorplan (detailed routing 24.5, ECO 49.6) | `channel-1.3b`, `top-1.4` |
+| Sign-off with the release bars (`make release`) | SIGNOFF PASS | partition SIGNOFF PASS, 29 checks (`channel-1.4`); the top's run on `top-1.4` not ended when this was written (`top-1.3b`: SIGNOFF PASS, 30 checks) | `channel-1.4`, `top-1.4` |
+| CI (`bash .ci/run`) | about 20 minutes | 7.4 minutes, 10 passed, 0 failed (CI_JOBS=4, beside the top's release run) | clean clone of commit `e37e559`, empty HOME |
 
 The partition's outline is 97.632 x 97.68 um and the top's 212.976 x
 426.0 um. Timing that touches the SRAMs rests on their typical-only views
 and is an estimate, and so do the drop and power figures. The top's own
 logic is 4,942 cells against the plan's 11,000, and the block as a whole
-75,890 against 111,000 (run `top-1.3b`). Every unit of the plan is in the
+75,890 against 111,000 (run `top-1.4`). Every unit of the plan is in the
 netlists with its planned storage; the estimate assumed simpler gates than the kit's (the
 specification, section Sizes against the plan).
 
 ## Status
 
-Release 1.3 is signed off at both levels, with one own check open (the
-partition's timing view, below). Closed: the capture-path mend in the RTL (the
+Release 1.4 is signed off at both levels, and every own check passes. Closed:
+the partition's timing views, fitted down to no load (`top-1.4`); the
+capture-path mend in the RTL (the
 specification, section RTL freeze), its bench run `stopped`, the documents
 of both faults and of the ports' timing and ordering rules, and the layout
 and sign-off of both levels on the mended RTL (`channel-1.3b`, `top-1.3b`).
@@ -92,28 +98,20 @@ metal patch of an earlier layout exists, so none is kept aside.
 
 Open:
 
-- Timing views, never optimistic: not met on `top-1.3b`. The partition's
-  view is optimistic for hold at FF at `exp_req` of every copy, by up to
-  2.4 ps (`u_channel0`: 95.4 ps of hold slack at its load through the view,
-  93.0 ps flat). The view fits each output's arcs at 10 and 40 fF and
-  continues the line below 10 fF, while most partition outputs see under
-  2 fF at the top, so the early edge of a lightly loaded output reads slower
-  through the view than flat. Views of the same routed partition written
-  with a third point at 0 fF, a trial outside the flow, had no optimistic
-  pin against the same flat results (the worst hold at FF 0.3 ps
-  pessimistic), and the top's views with that point passed too. Taking the
-  point into the flow needs the top built again, since every stage of the
-  top reads the partition's views. The top's sign-off times the partitions
-  by their views as they are, and flat timing, which times the routed wires
-  of both levels, passes. It is listed in
-  `signoff/pending`, and the integration notes give the margin that chip
-  integration should take at that output.
+- The top's release run on `top-1.4` (the top's command of `make release`)
+  had not ended when this was written; release 1.3's top passed it on the
+  views before the change. The hand-off folders (`make handoff`) and the
+  specification's hand-off tables (`make handoff-figures`) are still those
+  of release 1.3 (`channel-1.3b`, `top-1.3b`).
+- The ECO stage runs the detailed router over the whole die in a round that
+  changed only cell flavours (23 minutes on `top-1.4`), although a flavour
+  shares its pins and outline.
 - The ECO stage's routing again of nets at the route stage's markers has not
   met a marker in any build.
 - Mutant survivors above the bars, each with its reason (`signoff/pending`).
-- `python3 tests/run_checks_tests.py`, run on `top-1.3b`'s build, gives
-  three misses. One is the partition's views, which fail as the own check
-  does. Two are cases whose expected results no longer hold on the current
+- `python3 tests/run_checks_tests.py`, run on `top-1.3b`'s build, gave
+  three misses; it was not run on `top-1.4`'s. One is the partition's views
+  on the good input, which failed as the own check did then. Two are cases whose expected results no longer hold on the current
   design: the utilization check of the flow's top floorplan passes where a
   failure is expected, and the schedule check of the trial tree with the
   write clocks scheduled fails (129.2 ps against +96 +-15 ps) where a pass

@@ -24,8 +24,9 @@ partition views                             ``e37e559`` ``make -j4 LEVEL=dcu_cha
 top, floorplan to GDS and views             ``e37e559`` ``make LEVEL=dcu_top build/dcu_top/final.gds``,
                                                         then ``make -j4 LEVEL=dcu_top views``
 sign-off of both levels and own checks      ``e37e559`` ``make -j2 signoff SIGNOFF_ARGS=--record``
-partition release run                       ``e37e559`` the partition's command of ``make release``
-                                                        at ``-j 6``, beside the top's sign-off
+release runs                                ``e37e559`` the commands of ``make release``, one
+                                                        level at a time at ``-j 6``, the
+                                                        partition's beside the top's sign-off
 ==========================================  ==========  ===========================================
 
 A first ``make -j2 signoff`` from a second checkout outside the project was
@@ -74,11 +75,12 @@ hold +6.3 ps FF, 57.2 mW). The top's setup slack is +99.4 ps (func SS,
 (FF, ``scan_in[3]`` to ``u_channel1/scan_in[2]``). Power is 270.0 mW and the
 static drop 0.84% on VDD and 0.78% on VSS.
 
-The partition's release run:
+The release runs:
 
 .. code-block:: text
 
    SIGNOFF PASS dcu_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dcu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The own checks, all 29 steps of ``make signoff``, passed:
 
@@ -127,9 +129,6 @@ ECO (min)                               66                49.6
 Not run or not checked
 ----------------------
 
-- The top's release run (the top's command of ``make release``) was started
-  after the top's sign-off run and had not ended when this record was
-  written; ``top-1.3b``'s release run passed on the views of release 1.3.
 - ``make handoff`` and ``make handoff-figures`` were not run on this build:
   the hand-off folders and the specification's hand-off tables are those of
   release 1.3 (runs ``channel-1.3b`` and ``top-1.3b``).

@@ -34,4 +34,4 @@ top-1.3,dcu_top,final,79.9,0.0,4.2,0,0,50.1,1032.6,89994.4,19113,"release 1.3 to
 channel-1.3b,dcu_channel,final,39.2,0.0,6.3,0,0,56.2,3344.5,9306.6,24292,"release 1.3 partition again, synthesis keeping every register (19,030 cells), from an empty folder on the files of 2e1687c (224 min to GDS); detailed routing 53 min, 0 violations; ECO 150 min in two routed rounds: DRT-1231 in the first incremental route, then the full route of every signal net (0 markers, 32 pins over the slew limit), and one buffer whose incremental route cleared 390 M1 and M2 spacing markers in five iterations; sign-off with --record: SIGNOFF PASS, 27 checks, rtl 4,549 of 4,549 registers; every own check passes; see release_1_3.rst"
 top-1.3b,dcu_top,final,91.3,0.0,4.3,0,0,50.2,1058.8,89994.4,19384,"release 1.3 top on channel-1.3b's views, from synthesis (stages to detailed routing at 2e1687c, ECO again from 11_route and later at efd9850, the same flow files; 126 min of stage time to GDS, detailed routing 34, ECO 66: the first incremental route ended with one marker and every signal net was routed again, 0 markers); make signoff --record at 385e634: SIGNOFF PASS at both levels (dcu_channel 28 checks, dcu_top 29), and the release runs pass; own checks pass but the partition's views (exp_req hold at FF, 2.4 ps optimistic); flat timing passes (hold +5.8 ps func FF) with the own session of 5ae0b4f; see release_1_3.rst"
 channel-1.4,dcu_channel,final,39.2,0.0,6.3,0,0,56.2,3344.5,9306.6,24292,"release 1.4 partition: channel-1.3b's routed database, its views written again with each output measured also at no load (make -j4 LEVEL=dcu_channel views at e37e559; abstract, netlist and SPEF equal to channel-1.3b's); make signoff --record at e37e559: SIGNOFF PASS, 28 checks; release run SIGNOFF PASS, 29 checks; every own check passes; see release_1_4.rst"
-top-1.4,dcu_top,final,99.4,0.0,4.7,0,0,50.2,1066.8,89994.4,19486,"release 1.4 top on channel-1.4's views, from its floorplan at e37e559 (synthesis unchanged; 94 min of stage time to GDS, detailed routing 24.5, ECO 49.6 in two rounds, 0 markers); make signoff --record at e37e559: SIGNOFF PASS, 29 checks; every own check passes, the partition's views included (0 of 1,000 optimistic at FF hold); flat timing setup +39.2 ps func SS, hold +5.8 ps func FF; the top's release run had not ended when recorded; see release_1_4.rst"
+top-1.4,dcu_top,final,99.4,0.0,4.7,0,0,50.2,1066.8,89994.4,19486,"release 1.4 top on channel-1.4's views, from its floorplan at e37e559 (synthesis unchanged; 94 min of stage time to GDS, detailed routing 24.5, ECO 49.6 in two rounds, 0 markers); make signoff --record at e37e559: SIGNOFF PASS, 29 checks; every own check passes, the partition's views included (0 of 1,000 optimistic at FF hold); flat timing setup +39.2 ps func SS, hold +5.8 ps func FF; release run SIGNOFF PASS, 30 checks; see release_1_4.rst"

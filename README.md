@@ -22,8 +22,7 @@ signoff SIGNOFF_ARGS=--record` gave `SIGNOFF PASS dcu_channel: 28 passed`
 (run `channel-1.4`: the routed partition of `channel-1.3b` with its views
 written again) and `SIGNOFF PASS dcu_top: 29 passed` (run `top-1.4`, built
 again from its floorplan on those views), and every own check passes. The
-partition's release run passed; the top's had not ended when this was
-written (see Open). The record is `runs/release_1_4.rst`.
+sign-off command's release runs passed at both levels. The record is `runs/release_1_4.rst`.
 
 Release 1.3 (runs `channel-1.3b` and `top-1.3b`) passed sign-off and the
 release runs at both levels, with the partition's views check failing at
@@ -69,7 +68,7 @@ figures it keeps.
 | Top's own logic cells (sign-off's `logic_cells`) | 11,000 estimated | 4,942 | `top-1.4` |
 | Block's logic cells, all levels (sign-off's `all_levels_cells`) | 111,000 estimated | 75,890 | `top-1.4` |
 | Build time to GDS, 8 threads | reported | partition 224 min of stage time (detailed routing 53, ECO 150); top 94 min from the floorplan (detailed routing 24.5, ECO 49.6) | `channel-1.3b`, `top-1.4` |
-| Sign-off with the release bars (`make release`) | SIGNOFF PASS | partition SIGNOFF PASS, 29 checks (`channel-1.4`); the top's run on `top-1.4` not ended when this was written (`top-1.3b`: SIGNOFF PASS, 30 checks) | `channel-1.4`, `top-1.4` |
+| Sign-off with the release bars (`make release`) | SIGNOFF PASS | SIGNOFF PASS at both levels: partition 29 checks, top 30 (the commands of `make release`, one level at a time) | `channel-1.4`, `top-1.4` |
 | CI (`bash .ci/run`) | about 20 minutes | 7.4 minutes, 10 passed, 0 failed (CI_JOBS=4, beside the top's release run) | clean clone of commit `e37e559`, empty HOME |
 
 The partition's outline is 97.632 x 97.68 um and the top's 212.976 x
@@ -98,9 +97,7 @@ metal patch of an earlier layout exists, so none is kept aside.
 
 Open:
 
-- The top's release run on `top-1.4` (the top's command of `make release`)
-  had not ended when this was written; release 1.3's top passed it on the
-  views before the change. The hand-off folders (`make handoff`) and the
+- The hand-off folders (`make handoff`) and the
   specification's hand-off tables (`make handoff-figures`) are still those
   of release 1.3 (`channel-1.3b`, `top-1.3b`).
 - The ECO stage runs the detailed router over the whole die in a round that

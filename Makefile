@@ -9,7 +9,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE ci synth floorplan pdn scan global_place resize place abstract congestion images routed-image ci-check clean-level
+.PHONY: FORCE ci synth floorplan pdn scan global_place resize place congestion images routed-image ci-check clean-level
 
 STAMP = $(PYTHON) flow/stamp.py
 comma = ,
@@ -62,13 +62,14 @@ $(call openroad_stage,$(1),resize,6_resize.odb,build/$(1)/5_global_place.odb,flo
 $(call openroad_stage,$(1),detail_place,7_place.odb,build/$(1)/6_resize.odb,flow/$(1)/place.tcl)
 endef
 
-# The crossing FIFO depth is the partition's only parameter. The top reads the
-# partition's abstract and its slow and fast timing views, written together
-# from the routed partition; the fast view never changes without the slow one,
-# so the stamps list the abstract and the slow view. To build the top on the
-# views at hand, without the partition's back end, give make -o for both.
+# The crossing FIFO depth is the partition's only parameter. The top's stages
+# and views read the partition's abstract and its slow, typical and fast timing
+# views, each written in a session of its own from the routed partition, so all
+# four are prerequisites of every stage and view of the top, and in its stamps.
+# To build the top on the views at hand, without the partition's back end,
+# give make -o for each of the four.
 PARAMS_dcu_channel ?= $(if $(FIFO_DEPTH),FIFO_DEPTH=$(FIFO_DEPTH))
-BLOCK_VIEWS_dcu_top = build/dcu_channel/dcu_channel.lef build/dcu_channel/dcu_channel.ss.lib
+BLOCK_VIEWS_dcu_top = build/dcu_channel/dcu_channel.lef $(foreach corner,ss tt ff,build/dcu_channel/dcu_channel.$(corner).lib)
 $(eval $(call level_rules,dcu_channel))
 $(eval $(call level_rules,dcu_top))
 
@@ -82,13 +83,7 @@ resize: $(B)/6_resize.odb
 place: $(B)/7_place.odb
 
 # clock tree, routing, GDS and hand-off views
--include flow/backend.mk
-
-ifeq ($(wildcard flow/backend.mk),)
-$(eval $(call openroad_stage,dcu_channel,abstract,dcu_channel.lef,build/dcu_channel/7_place.odb,constraints/dcu_channel.views.sdc))
-build/dcu_channel/dcu_channel.ss.lib: build/dcu_channel/dcu_channel.lef ;
-abstract: $(B)/$(LEVEL).lef
-endif
+include flow/backend.mk
 
 # trial global route of the placed database
 congestion:

@@ -10,10 +10,10 @@ BLOCK_GDS_dcu_top = build/dcu_channel/final.gds
 # the SRAM macros have no layout in the kit and stay empty cells in the GDS
 EMPTY_CELLS = fake.*
 
-# one view a session: $(1) level, $(2) view, $(3) corner, $(4) outputs, $(5) extra inputs
+# one view a session, after the views of the blocks it holds: $(1) level, $(2) view, $(3) corner, $(4) outputs, $(5) extra inputs
 define view_rule
-build/$(1)/stamps/view_$(2)$(3): build/$(1)/final.odb $(5) FORCE
-	@$$(STAMP) $$@ build/$(1)/final.odb $(5) flow/lib/flow.tcl flow/lib/platform.tcl flow/lib/backend.tcl \
+build/$(1)/stamps/view_$(2)$(3): build/$(1)/final.odb $$(BLOCK_VIEWS_$(1)) $(5) FORCE
+	@$$(STAMP) $$@ build/$(1)/final.odb $$(BLOCK_VIEWS_$(1)) $(5) flow/lib/flow.tcl flow/lib/platform.tcl flow/lib/backend.tcl \
 	  flow/lib/views.tcl flow/lib/view_arcs.tcl flow/lib/view_arcs.py flow/$(1)/setup.tcl flow/$(1)/clock.tcl $$(wildcard constraints/$(1).*sdc)
 
 $(firstword $(4)): build/$(1)/stamps/view_$(2)$(3)

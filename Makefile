@@ -132,13 +132,14 @@ define summary
 	[ $$failed -eq 0 ]
 endef
 
-# CI: sign-off's quick groups, the FIFO and model tests, the partition's flow
+# CI: sign-off's quick groups, the FIFO and model tests, the order of make
+# signoff's commands from an empty build folder, the partition's flow
 # with its checks, the early sign-off of both levels and the floorplan check,
 # side by side, with logs and results in build/ci.
 CI = build/ci
 CI_JOBS ?= 8
-CI_STEPS = ci-signoff-channel ci-signoff-top ci-fifo ci-model ci-global-place ci-flow ci-place ci-early-channel \
-  ci-floorplan ci-early-top
+CI_STEPS = ci-signoff-channel ci-signoff-top ci-fifo ci-model ci-make-order ci-global-place ci-flow ci-place \
+  ci-early-channel ci-floorplan ci-early-top
 .PHONY: $(CI_STEPS)
 
 ci:
@@ -163,6 +164,9 @@ ci-fifo:
 
 ci-model:
 	$(call step,$(CI),$@,$(PYTHON) -m unittest discover -s tests/model)
+
+ci-make-order:
+	$(call step,$(CI),$@,$(PYTHON) tests/make_order/test_make_order.py)
 
 # Global placement ignores the macro halos and detailed placement honours
 # them, so the partition is taken on to detailed placement for the floorplan

@@ -143,7 +143,7 @@ Open:
 | `sim/models/` | simulation models of the SRAM macros and the clock gate |
 | `tb/` | self-checking top-level testbench |
 | `model/` | Python reference model |
-| `tests/` | model tests, FIFO pointer-code test and the own checks' tests; their inputs (broken constraints, schedules, patches and the scripts that make broken databases) in `tests/cases/` |
+| `tests/` | model tests, FIFO pointer-code test, the order test of `make signoff` and the own checks' tests; their inputs (broken constraints, schedules, patches and the scripts that make broken databases) in `tests/cases/` |
 | `constraints/` | SDC of both levels for the func and shift modes (and the flow's own mode) |
 | `flow/` | Tcl flow library (`flow/lib/`) and the per-level setup, floorplan, power, placement and clock files |
 | `scripts/` | floorplan check, the project's own sign-off scripts (`checks/`), the generators of the documents' tables and of the clock-path transition limit (`report/`), and probes of the partition views' hold gap and of stage repeatability (`probes/`) |
@@ -163,13 +163,14 @@ decides sign-off: only SIGNOFF PASS is signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage, mutants, model and FIFO tests, the partition through global placement with its checks, early sign-off of both levels and the floorplan check |
+| `make ci` | the test command: bench, coverage, mutants, model and FIFO tests, the order of `make signoff`'s commands, the partition through global placement with its checks, early sign-off of both levels and the floorplan check |
 | `make place LEVEL=dcu_channel` | synthesis to detailed placement of one level (`LEVEL=dcu_top` for the top) |
 | `make backend LEVEL=dcu_channel` | one level from synthesis through the tree, schedule, repair, routing and fill to GDS and its hand-off views |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own scripts (`-j6` lets the top build while the partition is signed off and runs the own scripts side by side; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make handoff LEVEL=...` | the hand-off views of a level in `build/handoff/LEVEL` (see `doc/integration.rst`) |
 | `make routed-image LEVEL=...` | the routed picture in `runs/` |
 | `python3 tests/run_checks_tests.py` | each own check on a good and a broken input |
+| `python3 tests/make_order/test_make_order.py` | `make -n signoff` from an empty build folder, in five prerequisite orders: each command of the top comes after the partition's abstract and its three timing views (`--root` tests another tree) |
 
 `build/` holds every result and is not committed; `make` rebuilds it from
 the committed files, and a stage is redone only when the content of its

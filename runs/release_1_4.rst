@@ -126,6 +126,49 @@ detailed routing (min)                  34                24.5
 ECO (min)                               66                49.6
 ======================================  ================  ================
 
+Build from a clean checkout
+---------------------------
+
+``make -j3 signoff``, in a clean clone of ``b30ad4d`` with an empty build
+folder, on a machine with 15 cores and nothing else running but one CI run of
+4 minutes, built both levels from synthesis to GDS and their views, then
+signed them off and ran the own checks. It ended with exit status 0 after
+181 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS dcu_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS dcu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   29 passed, 0 failed
+
+Each run's record check passed, 17 of 17 items, and every figure that each
+run printed equals that of ``runs/signoff.csv`` to the digits printed: setup
++39.2 ps and hold +6.3 ps in the partition, +99.4 ps and +4.7 ps at the top,
+57.2 and 270.0 mW. Each
+stage report that the records of ``channel-1.3b`` (the release 1.3 record)
+and ``top-1.4`` (above) give, from placement (20,730 and 18,069 cells) through
+repair, global route and each ECO round to the final database (24,292 and
+19,486 cells), equals this build's; the partition's first ECO round again
+ended its incremental route on DRT-1231 and routed every signal net again. The own checks' figures equal those
+above (flat timing setup +39.2 ps func SS, hold +5.8 ps func FF; partition
+views 0 of 1,000 optimistic at FF hold; clock-path transition 58.8 ps). The
+partition's views were written before the top's floorplan began.
+
+=========================  ===========  ===========
+Stage time                 dcu_channel  dcu_top
+=========================  ===========  ===========
+floorplan to GDS           92.5 min     46.5 min
+detailed route             25.1 min     12.0 min
+ECO                        57.3 min     22.6 min
+views, side by side        3.0 min      4.0 min
+sign-off run               8.6 min      21.5 min
+=========================  ===========  ===========
+
+The stage times are under half those of ``channel-1.3b`` and ``top-1.4``,
+which were built on an earlier machine, ``channel-1.3b`` beside the top's ECO
+and sign-off of ``top-1.3``. ``make release`` was not run on this build.
+
 Not run or not checked
 ----------------------
 

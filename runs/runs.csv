@@ -35,3 +35,5 @@ channel-1.3b,dcu_channel,final,39.2,0.0,6.3,0,0,56.2,3344.5,9306.6,24292,"releas
 top-1.3b,dcu_top,final,91.3,0.0,4.3,0,0,50.2,1058.8,89994.4,19384,"release 1.3 top on channel-1.3b's views, from synthesis (stages to detailed routing at 2e1687c, ECO again from 11_route and later at efd9850, the same flow files; 126 min of stage time to GDS, detailed routing 34, ECO 66: the first incremental route ended with one marker and every signal net was routed again, 0 markers); make signoff --record at 385e634: SIGNOFF PASS at both levels (dcu_channel 28 checks, dcu_top 29), and the release runs pass; own checks pass but the partition's views (exp_req hold at FF, 2.4 ps optimistic); flat timing passes (hold +5.8 ps func FF) with the own session of 5ae0b4f; see release_1_3.rst"
 channel-1.4,dcu_channel,final,39.2,0.0,6.3,0,0,56.2,3344.5,9306.6,24292,"release 1.4 partition: channel-1.3b's routed database, its views written again with each output measured also at no load (make -j4 LEVEL=dcu_channel views at e37e559; abstract, netlist and SPEF equal to channel-1.3b's); make signoff --record at e37e559: SIGNOFF PASS, 28 checks; release run SIGNOFF PASS, 29 checks; every own check passes; see release_1_4.rst"
 top-1.4,dcu_top,final,99.4,0.0,4.7,0,0,50.2,1066.8,89994.4,19486,"release 1.4 top on channel-1.4's views, from its floorplan at e37e559 (synthesis unchanged; 94 min of stage time to GDS, detailed routing 24.5, ECO 49.6 in two rounds, 0 markers); make signoff --record at e37e559: SIGNOFF PASS, 29 checks; every own check passes, the partition's views included (0 of 1,000 optimistic at FF hold); flat timing setup +39.2 ps func SS, hold +5.8 ps func FF; release run SIGNOFF PASS, 30 checks; see release_1_4.rst"
+channel-1.4c,dcu_channel,final,39.2,0.0,6.3,0,0,56.2,3344.5,9306.6,24292,"release 1.4 partition from a clean checkout: make -j3 signoff in a clean clone of b30ad4d with an empty build folder (92.5 min of stage time to GDS, detailed routing 25.1, ECO 57.3); every stage report equal to channel-1.3b's; SIGNOFF PASS, 29 checks, the record check among them; see release_1_4.rst"
+top-1.4c,dcu_top,final,99.4,0.0,4.7,0,0,50.2,1066.8,89994.4,19486,"release 1.4 top from a clean checkout, in the same make -j3 signoff as channel-1.4c (46.5 min of stage time to GDS, detailed routing 12.0, ECO 22.6); every stage report equal to top-1.4's; SIGNOFF PASS, 30 checks, the record check among them; all 29 own steps pass; 181 min for the whole make; see release_1_4.rst"

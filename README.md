@@ -44,6 +44,7 @@ figures it keeps.
 |---|---|---|---|
 | Sign-off, `dcu_channel` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `channel-1.4` |
 | Sign-off, `dcu_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `top-1.4` |
+| `make signoff` from a clean checkout | SIGNOFF PASS at both levels | `make -j3 signoff` at `b30ad4d` with an empty build folder: SIGNOFF PASS, partition 29 checks and top 30 (the record check among them; every figure that each run printed equals `runs/signoff.csv`'s to the digits printed), 29 of 29 own steps, exit status 0, 181 minutes | `channel-1.4c`, `top-1.4c` |
 | Sustained throughput, `bench_samples_per_cycle` | at least 3.9 | 3.9073 | `channel-1.4`, `top-1.4` |
 | Peak throughput, `bench_peak_samples_per_cycle` | 4.0 | 4.0000, no FIFO overflow | `channel-1.4`, `top-1.4` |
 | Coverage, lines and branches | 90% | partition 99.6%, 99.2%; top 99.7%, 99.4% | `channel-1.4`, `top-1.4` |
@@ -67,9 +68,9 @@ figures it keeps.
 | Partition cells | 25,000 planned, 50,000 limit | 19,030 synthesized, 24,292 routed | `channel-1.3b` |
 | Top's own logic cells (sign-off's `logic_cells`) | 11,000 estimated | 4,942 | `top-1.4` |
 | Block's logic cells, all levels (sign-off's `all_levels_cells`) | 111,000 estimated | 75,890 | `top-1.4` |
-| Build time to GDS, 8 threads | reported | partition 224 min of stage time (detailed routing 53, ECO 150); top 94 min from the floorplan (detailed routing 24.5, ECO 49.6) | `channel-1.3b`, `top-1.4` |
+| Build time to GDS, 8 threads | reported | partition 224 min of stage time (detailed routing 53, ECO 150); top 94 min from the floorplan (detailed routing 24.5, ECO 49.6); from a clean checkout on a machine with nothing else running, partition 92.5 min (detailed routing 25.1, ECO 57.3) and top 46.5 (12.0, 22.6) | `channel-1.3b`, `top-1.4`; `channel-1.4c`, `top-1.4c` |
 | Sign-off with the release bars (`make release`) | SIGNOFF PASS | SIGNOFF PASS at both levels: partition 29 checks, top 30 (the commands of `make release`, one level at a time) | `channel-1.4`, `top-1.4` |
-| CI (`bash .ci/run`) | about 20 minutes | 7.4 minutes, 10 passed, 0 failed (CI_JOBS=4, beside the top's release run) | clean clone of commit `e37e559`, empty HOME |
+| CI (`bash .ci/run`) | about 20 minutes | 4.1 minutes, 11 passed, 0 failed (CI_JOBS=4, beside `make -j3 signoff` of `channel-1.4c`) | clean clone of commit `fe607aa`, empty HOME |
 
 The partition's outline is 97.632 x 97.68 um and the top's 212.976 x
 426.0 um. Timing that touches the SRAMs rests on their typical-only views
@@ -81,7 +82,11 @@ specification, section Sizes against the plan).
 
 ## Status
 
-Release 1.4 is signed off at both levels, and every own check passes. Closed:
+Release 1.4 is signed off at both levels, and every own check passes.
+`make signoff` builds and signs off both levels from a clean checkout
+(`channel-1.4c`, `top-1.4c`): every stage and view of the top waits for the
+partition's abstract and its three timing views, and CI's order test runs
+`make -n signoff` from an empty build folder to show it. Closed:
 the partition's timing views, fitted down to no load (`top-1.4`); the
 capture-path mend in the RTL (the
 specification, section RTL freeze), its bench run `stopped`, the documents

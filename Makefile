@@ -20,6 +20,11 @@ flow_sdc = $(firstword $(wildcard constraints/$(1).flow.sdc constraints/$(1).fun
 # a level may replace a stage's script with one of its own
 stage_script = $(firstword $(wildcard flow/$(1)/stages/$(2).tcl) flow/lib/$(2).tcl)
 
+# A stage is one openroad process, but for the ECO's, whose driver runs its
+# rounds, routes and extractions as processes one after another.
+stage_command = $(or $(STAGE_COMMAND_$(1)),openroad -no_init -no_splash -exit)
+STAGE_COMMAND_eco = $(PYTHON) flow/lib/eco_driver.py
+
 # one stage: a stamp of its inputs' content, and the database that follows from it
 # $(1) level, $(2) stage script, $(3) output, $(4) input database, $(5) extra inputs
 define openroad_stage
@@ -32,7 +37,7 @@ build/$(1)/$(3): build/$(1)/stamps/$(2)
 	@echo "$(1): $(2)"
 	@/usr/bin/time -f "$(2) %e s %M KB" -o build/$(1)/logs/$(2).time \
 	  env LEVEL=$(1) BUILD=build/$(1) THREADS=$(THREADS) SDC=$$(SDC_$(1)) \
-	  openroad -no_init -no_splash -exit $(call stage_script,$(1),$(2)) > build/$(1)/logs/$(2).log 2>&1 \
+	  $(call stage_command,$(2)) $(call stage_script,$(1),$(2)) > build/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -20 build/$(1)/logs/$(2).log; exit 1; }
 	@grep -h "^stage " build/$(1)/logs/$(2).log || true
 endef
@@ -133,12 +138,13 @@ define summary
 endef
 
 # CI: sign-off's quick groups, the FIFO and model tests, the order of make
-# signoff's commands from an empty build folder, the partition's flow
+# signoff's commands from an empty build folder, the ECO stage's chain of
+# processes, the partition's flow
 # with its checks, the early sign-off of both levels and the floorplan check,
 # side by side, with logs and results in build/ci.
 CI = build/ci
 CI_JOBS ?= 8
-CI_STEPS = ci-signoff-channel ci-signoff-top ci-fifo ci-model ci-make-order ci-global-place ci-flow ci-place \
+CI_STEPS = ci-signoff-channel ci-signoff-top ci-fifo ci-model ci-make-order ci-eco-chain ci-global-place ci-flow ci-place \
   ci-early-channel ci-floorplan ci-early-top
 .PHONY: $(CI_STEPS)
 
@@ -167,6 +173,9 @@ ci-model:
 
 ci-make-order:
 	$(call step,$(CI),$@,$(PYTHON) tests/make_order/test_make_order.py)
+
+ci-eco-chain:
+	$(call step,$(CI),$@,$(PYTHON) tests/eco_chain/test_eco_chain.py)
 
 # Global placement ignores the macro halos and detailed placement honours
 # them, so the partition is taken on to detailed placement for the floorplan

@@ -10,7 +10,15 @@ BLOCK_GDS_dcu_top = build/dcu_channel/final.gds
 # the SRAM macros have no layout in the kit and stay empty cells in the GDS
 EMPTY_CELLS = fake.*
 
-# one view a session, after the views of the blocks it holds: $(1) level, $(2) view, $(3) corner, $(4) outputs, $(5) extra inputs
+# one view a process: $(1) level, $(2) view, $(3) corner
+view_command = /usr/bin/time -f "view_$(2)$(3) %e s %M KB" -o build/$(1)/logs/view_$(2)$(3).time \
+  env LEVEL=$(1) BUILD=build/$(1) THREADS=$(THREADS) SDC=$(SDC_$(1)) VIEW=$(2) CORNER=$(3) \
+  openroad -no_init -no_splash -exit flow/lib/views.tcl > build/$(1)/logs/view_$(2)$(3).log 2>&1 \
+  || { tail -20 build/$(1)/logs/view_$(2)$(3).log; exit 1; }
+
+# One view a process, after the views of the blocks it holds; a timing view's
+# arcs are measured and folded in by a second process, after the first.
+# $(1) level, $(2) view, $(3) corner, $(4) outputs, $(5) extra inputs
 define view_rule
 build/$(1)/stamps/view_$(2)$(3): build/$(1)/final.odb $$(BLOCK_VIEWS_$(1)) $(5) FORCE
 	@$$(STAMP) $$@ build/$(1)/final.odb $$(BLOCK_VIEWS_$(1)) $(5) flow/lib/flow.tcl flow/lib/platform.tcl flow/lib/backend.tcl \
@@ -19,10 +27,8 @@ build/$(1)/stamps/view_$(2)$(3): build/$(1)/final.odb $$(BLOCK_VIEWS_$(1)) $(5) 
 $(firstword $(4)): build/$(1)/stamps/view_$(2)$(3)
 	@mkdir -p build/$(1)/logs
 	@echo "$(1): view $(2) $(3)"
-	@/usr/bin/time -f "view_$(2)$(3) %e s %M KB" -o build/$(1)/logs/view_$(2)$(3).time \
-	  env LEVEL=$(1) BUILD=build/$(1) THREADS=$(THREADS) SDC=$$(SDC_$(1)) VIEW=$(2) CORNER=$(3) \
-	  openroad -no_init -no_splash -exit flow/lib/views.tcl > build/$(1)/logs/view_$(2)$(3).log 2>&1 \
-	  || { tail -20 build/$(1)/logs/view_$(2)$(3).log; exit 1; }
+	@$$(call view_command,$(1),$(2),$(3))
+	$(if $(filter liberty,$(2)),@$$(call view_command,$(1),arcs,$(3)))
 
 $(wordlist 2,$(words $(4)),$(4)): $(firstword $(4)) ;
 endef
@@ -37,7 +43,7 @@ $(call openroad_stage,$(1),schedule,8_schedule.odb,build/$(1)/8_cts.odb,$$(BACKE
 $(call openroad_stage,$(1),repair,9_repair.odb,build/$(1)/8_schedule.odb,$$(REPAIR_INPUTS_$(1)))
 $(call openroad_stage,$(1),grt,10_grt.odb,build/$(1)/9_repair.odb,$$(REPAIR_INPUTS_$(1)))
 $(call openroad_stage,$(1),route,11_route.odb,build/$(1)/10_grt.odb,$$(BACKEND_INPUTS_$(1)))
-$(call openroad_stage,$(1),eco,12_eco.odb,build/$(1)/11_route.odb,$$(REPAIR_INPUTS_$(1)) flow/lib/extract.tcl $$(wildcard flow/$(1)/eco_clock.tcl flow/$(1)/eco_flavours.tcl))
+$(call openroad_stage,$(1),eco,12_eco.odb,build/$(1)/11_route.odb,$$(REPAIR_INPUTS_$(1)) flow/lib/extract.tcl flow/lib/eco_driver.py $$(wildcard flow/$(1)/eco_clock.tcl flow/$(1)/eco_flavours.tcl))
 $(call openroad_stage,$(1),final,final.odb,build/$(1)/12_eco.odb,$$(BACKEND_INPUTS_$(1)))
 build/$(1)/final.def build/$(1)/final.v: build/$(1)/final.odb ;
 

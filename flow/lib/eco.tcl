@@ -3,23 +3,55 @@ source $flow_root/lib/backend.tcl
 source $flow_root/$::env(LEVEL)/place.tcl
 source $flow_root/$::env(LEVEL)/eco.tcl
 
-# the full route of a round, in a session of its own: the round's database
-# without signal wires in, routed from its guides out
-if {[info exists ::env(ECO_ROUTE_IN)]} {
-  read_db $::env(ECO_ROUTE_IN)
+# The stage is a chain of processes that flow/lib/eco_driver.py starts one
+# after another, none of them while another holds a design: ECO_STEP start
+# names the nets and queues the first extraction and round, each round
+# repairs, routes and queues what comes next, a full route runs where an
+# incremental one failed, and extract.tcl writes the SPEF between them. A
+# step queues the processes that follow it in $build/12_eco.next, one a line:
+# the script, then LOG=file for its output if it has one, then its
+# environment as NAME=value. The last round writes 12_eco.odb.part, which the
+# driver renames once every process has ended.
+set eco_script [info script]
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : ""}]
+if {$step ni {start round route}} {
+  utl::error FLW 67 "ECO_STEP is '$step', not start, round or route: the ECO stage runs under flow/lib/eco_driver.py"
+}
+
+proc queue_next {steps} {
+  global build
+  set file [open $build/12_eco.next.part w]
+  foreach step $steps {
+    puts $file [join $step " "]
+  }
+  close $file
+  file rename -force $build/12_eco.next.part $build/12_eco.next
+}
+
+proc extraction_step {odb log} {
+  global build flow_root
+  return [list $flow_root/lib/extract.tcl LOG=$build/$log DB=$build/$odb SPEF=$build/12_eco.spef]
+}
+
+# the full route of a round: the round's database without signal wires in,
+# routed from its guides out
+if {$step eq "route"} {
+  set round $::env(ECO_ROUND)
+  read_db $build/12_eco.round$round.unrouted.odb
   set_routing
-  detailed_route -output_drc $::env(ECO_ROUTE_REPORT).drc.rpt -drc_report_iter_step 5 -verbose 1
-  set markers [report_route_violations $::env(ECO_ROUTE_REPORT).drc.rpt]
+  detailed_route -output_drc $build/12_eco.round$round.full.drc.rpt -drc_report_iter_step 5 -verbose 1
+  set markers [report_route_violations $build/12_eco.round$round.full.drc.rpt]
   if {$markers > 0} {
     utl::error FLW 62 "$markers route markers after the ECO's full detailed route"
   }
-  set antenna_nets [check_antennas -report_file $::env(ECO_ROUTE_REPORT).antenna.rpt]
+  set antenna_nets [check_antennas -report_file $build/12_eco.round$round.full.antenna.rpt]
   if {$antenna_nets > 0} {
     utl::error FLW 63 "$antenna_nets nets break the antenna rules after the ECO's full detailed route"
   }
   global_connect
-  write_db $::env(ECO_ROUTE_OUT).part
-  file rename -force $::env(ECO_ROUTE_OUT).part $::env(ECO_ROUTE_OUT)
+  write_db $build/12_eco.round$round.odb.part
+  file rename -force $build/12_eco.round$round.odb.part $build/12_eco.round$round.odb
+  file delete $build/12_eco.round$round.unrouted.odb
   exit
 }
 
@@ -36,19 +68,9 @@ if {![info exists eco_hold_margin_ps]} {
 }
 set hold_target_ps [expr {max($hold_margin_ps, $eco_hold_margin_ps)}]
 
-# Extraction runs in a session of its own, since it rewrites the routed wires
-# of the session that runs it and the next detailed route then reroutes every
-# net. The kit has one set of rules, so one SPEF serves every corner.
-proc read_extraction {odb} {
-  global build flow_root eco_corners
-  set ::env(DB) $odb
-  set ::env(SPEF) $build/12_eco.spef
-  exec openroad -no_init -no_splash -exit $flow_root/lib/extract.tcl >& $build/12_eco.extract.log
-  foreach corner $eco_corners {
-    read_spef -corner $corner $build/12_eco.spef
-  }
-  report_parasitic_annotation
-}
+# Extraction runs in a process of its own, since it rewrites the routed
+# wires of the process that runs it and the next detailed route then reroutes
+# every net. The kit has one set of rules, so one SPEF serves every corner.
 
 proc eco_figures {} {
   global hold_target_ps
@@ -154,42 +176,52 @@ proc rename_clashing_nets {} {
   return $renamed
 }
 
-# Each routed round runs in a session of its own and starts the next one
-# itself, since a second detailed route in one session crashed the router in
-# pin access (signal 11). A later round reads the database and the SPEF that
-# the round before it wrote.
-set eco_script [info script]
-set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set input_odb [expr {$round == 1 ? "11_route.odb" : "12_eco.round[expr {$round - 1}].odb"}]
+# A net named as an instance is renamed ahead of the first extraction, so
+# the SPEF names what the rounds hold.
+if {$step eq "start"} {
+  read_db $build/11_route.odb
+  set renamed [rename_clashing_nets]
+  set input 11_route.odb
+  if {$renamed > 0} {
+    set input 12_eco.round0.odb
+    write_db $build/$input.part
+    file rename -force $build/$input.part $build/$input
+  }
+  queue_next [list [extraction_step $input 12_eco.extract.log] \
+    [list $eco_script ECO_STEP=round ECO_ROUND=1 ECO_INPUT=$input ECO_CHANGED=$renamed ECO_CLOCK_AGAIN=0]]
+  exit
+}
+
+# Each round runs in a process of its own, since a second detailed route in
+# one process crashed the router in pin access (signal 11). A round reads the
+# database and the SPEF that the steps before it wrote, and a round past the
+# first reports the one before it on them.
+set round $::env(ECO_ROUND)
+set input_odb $::env(ECO_INPUT)
 load_routing_stage $input_odb $eco_corners
 set_routing
 dont_use_flow_cells
 set block [ord::get_db_block]
+foreach corner $eco_corners {
+  read_spef -corner $corner $build/12_eco.spef
+}
+report_parasitic_annotation
+set changed [expr {$round > 1 ? 1 : $::env(ECO_CHANGED)}]
+set figures [eco_figures]
+if {$round > 1} {
+  set previous [expr {$round - 1}]
+  set record [open $build/12_eco.round$previous.changes]
+  set changes [read -nonewline $record]
+  close $record
+  puts [format "stage 12_eco round %d: %s; %s, %d s" $previous [eco_summary $figures] [dict get $changes counts] \
+    [expr {[clock seconds] - [dict get $changes start]}]]
+}
 if {$round > $eco_rounds} {
-  puts "eco: the last round's full route, timed with no repair"
+  puts "eco: round $round is past the last, so the last round's result is timed with no repair"
 } else {
   puts [format "eco: round %d of at most %d, hold target %.1f ps, setup margin %.1f ps, on %s" \
     $round $eco_rounds $hold_target_ps $setup_margin [join $eco_corners " and "]]
 }
-
-# parasitics before repair
-if {$round > 1} {
-  set changed 1
-  foreach corner $eco_corners {
-    read_spef -corner $corner $build/12_eco.spef
-  }
-  report_parasitic_annotation
-} else {
-  set changed [rename_clashing_nets]
-  if {$changed > 0} {
-    write_db $build/12_eco.extract.odb
-    read_extraction $build/12_eco.extract.odb
-    file delete $build/12_eco.extract.odb
-  } else {
-    read_extraction $build/11_route.odb
-  }
-}
-set figures [eco_figures]
 puts "stage 12_eco round $round before: [eco_summary $figures]"
 
 # Markers that the route stage's last iterations could not clear (one metal
@@ -532,8 +564,8 @@ if {$round <= $eco_rounds && ($clock_pending || $flavour_pending || ![eco_met $f
     # not mend (354 on M1 and M2, with or without a change), and each retry of
     # DRT-1231 in the same session added as many again. So the incremental
     # route gets a few iterations, and if it ends with markers or on DRT-1231,
-    # every signal wire goes and a session of its own routes the whole block
-    # from the guides, as the route stage does.
+    # every signal wire goes and a process of its own, after this one, routes
+    # the whole block from the guides, as the route stage does.
     set drc_report $build/12_eco.round$round.drc.rpt
     set failed [catch {tee -file $build/12_eco.round$round.route.log [list detailed_route \
       -output_drc $drc_report -drc_report_iter_step 1 -droute_end_iter $eco_route_iterations -verbose 1]} message]
@@ -542,6 +574,7 @@ if {$round <= $eco_rounds && ($clock_pending || $flavour_pending || ![eco_met $f
     }
     set markers [expr {$failed ? 0 : [report_route_violations $drc_report]}]
     set rerouted [expr {$failed || $markers > 0}]
+    set steps {}
     if {$rerouted} {
       puts "eco: the incremental route ended [expr {$failed ? {on DRT-1231} : "with $markers markers"}], so every signal net is routed again"
       foreach net [$block getNets] {
@@ -549,37 +582,32 @@ if {$round <= $eco_rounds && ($clock_pending || $flavour_pending || ![eco_met $f
           odb::dbWire_destroy [$net getWire]
         }
       }
-      write_db $build/12_eco.round$round.unrouted.odb
-      set ::env(ECO_ROUTE_IN) $build/12_eco.round$round.unrouted.odb
-      set ::env(ECO_ROUTE_OUT) $build/12_eco.round$round.odb
-      set ::env(ECO_ROUTE_REPORT) $build/12_eco.round$round.full
-      exec openroad -no_init -no_splash -exit $eco_script >@ stdout 2>@ stderr
-      unset ::env(ECO_ROUTE_IN) ::env(ECO_ROUTE_OUT) ::env(ECO_ROUTE_REPORT)
-      file delete $build/12_eco.round$round.unrouted.odb
+      write_db $build/12_eco.round$round.unrouted.odb.part
+      file rename -force $build/12_eco.round$round.unrouted.odb.part $build/12_eco.round$round.unrouted.odb
+      lappend steps [list $eco_script ECO_STEP=route ECO_ROUND=$round]
       set markers 0
     } else {
       set antenna_nets [check_antennas -report_file $build/12_eco.round$round.antenna.rpt]
       if {$antenna_nets > 0} {
         utl::error FLW 63 "$antenna_nets nets break the antenna rules after the ECO's detailed routing"
       }
-      write_db $build/12_eco.round$round.odb
+      write_db $build/12_eco.round$round.odb.part
+      file rename -force $build/12_eco.round$round.odb.part $build/12_eco.round$round.odb
     }
-    incr changed
 
-    # parasitics of the new wiring
-    read_extraction $build/12_eco.round$round.odb
-    set figures [eco_figures]
-    puts [format "stage 12_eco round %d: %s; %d cells added, %d resized, %d changed flavour, %d removed, %d nets routed again, %d markers, %d s" \
-      $round [eco_summary $figures] $added $resized $swapped $removed [dict size $reroute] $markers \
-      [expr {[clock seconds] - $start}]]
-
-    # the next round, or a session that holds the wires of the full route
-    if {$rerouted || ($round < $eco_rounds && (($round == 1 && $clock_changes > 0) || ![eco_met $figures]))} {
-      set ::env(ECO_ROUND) [expr {$round + 1}]
-      set ::env(ECO_CLOCK_AGAIN) [expr {$round == 1 && $clock_changes > 0}]
-      exec openroad -no_init -no_splash -exit $eco_script >@ stdout 2>@ stderr
-      exit
-    }
+    # The new wiring is extracted and the next round times it: it repairs
+    # again if the round's figures fall short or the clock is to be measured
+    # again, and otherwise, or past the last round, it ends the stage.
+    set record [open $build/12_eco.round$round.changes w]
+    puts $record [list start $start counts [format \
+      "%d cells added, %d resized, %d changed flavour, %d removed, %d nets routed again, %d markers" \
+      $added $resized $swapped $removed [dict size $reroute] $markers]]
+    close $record
+    lappend steps [extraction_step 12_eco.round$round.odb 12_eco.round$round.extract.log]
+    lappend steps [list $eco_script ECO_STEP=round ECO_ROUND=[expr {$round + 1}] ECO_INPUT=12_eco.round$round.odb \
+      ECO_CHANGED=1 ECO_CLOCK_AGAIN=[expr {$round == 1 && $clock_changes > 0}]]
+    queue_next $steps
+    exit
   }
 }
 
@@ -602,11 +630,10 @@ report_worst_paths $build/12_eco.paths.txt
 report_hold_buffers
 record_stage 12_eco
 
-# an unchanged database is kept as it was routed
+# The driver renames the part once this process has ended; an unchanged
+# database is kept as it was routed.
 if {$changed > 0} {
-  save_stage 12_eco
+  write_db $build/12_eco.odb.part
 } else {
   file copy -force $build/11_route.odb $build/12_eco.odb.part
-  file mtime $build/12_eco.odb.part [clock seconds]
-  file rename -force $build/12_eco.odb.part $build/12_eco.odb
 }

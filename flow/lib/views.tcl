@@ -3,7 +3,7 @@ source $flow_root/lib/backend.tcl
 source $flow_root/lib/view_arcs.tcl
 suppress_message STA 1010
 
-# one view a session: VIEW is lef, netlist, spef or liberty (with CORNER)
+# one view a process: VIEW is lef, netlist, spef, liberty or arcs (with CORNER)
 set view $::env(VIEW)
 set views_sdc [file join [file dirname $::env(SDC)] $top.views.sdc]
 
@@ -40,7 +40,7 @@ switch $view {
     report_corners final
   }
   liberty {
-    # one corner a session keeps each view's own clock-to-output delays
+    # one corner a process keeps each view's own clock-to-output delays
     set corner $::env(CORNER)
     set ::clock_tree_built 1
     read_views [list $corner] 0
@@ -51,10 +51,8 @@ switch $view {
 
     # write_timing_model sets the constraints' derates aside, so the view's
     # arcs are measured again with them and folded into the view. That runs in
-    # a session of its own, since a load set after write_timing_model reached
-    # no delay.
-    set ::env(VIEW) arcs
-    exec >@ stdout 2>@ stderr openroad -no_init -no_splash -exit [info script]
+    # a process of its own (VIEW arcs), after this one has ended, since a load
+    # set after write_timing_model reached no delay.
   }
   arcs {
     set corner $::env(CORNER)

@@ -23,16 +23,18 @@ from pathlib import Path
 
 SHUFFLES = ["none", "reverse", "1", "2", "3"]
 
-# what each partition view command writes, as make -n prints the command
+# the command that writes each partition view, as make -n prints it; a timing
+# view is written by its second process, which folds the arcs in
 PARTITION_VIEWS = {
     "dcu_channel.lef": r"LEVEL=dcu_channel .*VIEW=lef CORNER= ",
-    "dcu_channel.ss.lib": r"LEVEL=dcu_channel .*VIEW=liberty CORNER=ss ",
-    "dcu_channel.tt.lib": r"LEVEL=dcu_channel .*VIEW=liberty CORNER=tt ",
-    "dcu_channel.ff.lib": r"LEVEL=dcu_channel .*VIEW=liberty CORNER=ff ",
+    "dcu_channel.ss.lib": r"LEVEL=dcu_channel .*VIEW=arcs CORNER=ss ",
+    "dcu_channel.tt.lib": r"LEVEL=dcu_channel .*VIEW=arcs CORNER=tt ",
+    "dcu_channel.ff.lib": r"LEVEL=dcu_channel .*VIEW=arcs CORNER=ff ",
 }
 
-# every openroad command of the top: its stages and its views
-TOP_COMMAND = re.compile(r"LEVEL=dcu_top .*openroad .*-exit (\S+)")
+# every openroad command of the top, its stages and its views, and the ECO
+# stage's driver, which runs openroad processes one after another
+TOP_COMMAND = re.compile(r"LEVEL=dcu_top .*(?:openroad .*-exit|eco_driver\.py) (\S+)")
 
 
 def dry_run(tree, shuffle):

@@ -121,8 +121,9 @@ port delays and loads), so the views that it writes ask for less hold than
 the design timed flat. A
 check at a partition input of run ``top-1.1`` asked 7.9 ps less at the median
 and 16.3 ps less at most. Every view is therefore rewritten after the tool
-has written it. In the same session, each arc that the tool wrote is measured
-again from its pin alone, as the tool measures it, but with the level's
+has written it. A second process, started once the one that wrote the view
+has ended, measures each arc that the tool wrote again from its pin alone,
+as the tool measures it, but with the level's
 derates in force, and the generator checks that the same measurement without
 the derates gives the tool's own value. The view then takes the derated
 value:
@@ -160,7 +161,7 @@ at the top, and a line continued below 10 fF made the early edge at
 ``u_channel0/exp_req`` 31 ps slower than flat at FF (run ``top-1.3``). Each
 output states the largest load plus its own capacitance as its
 ``max_capacitance``, and a parent must not load it more. The measuring
-session reads the level's SPEF again after it sets each load, since OpenROAD
+process reads the level's SPEF again after it sets each load, since OpenROAD
 drops a port net's parasitics when a load is set on the port after them.
 
 The parent derates a view's arcs by the level's own global factors (0.95

@@ -169,6 +169,85 @@ The stage times are under half those of ``channel-1.3b`` and ``top-1.4``,
 which were built on an earlier machine, ``channel-1.3b`` beside the top's ECO
 and sign-off of ``top-1.3``. ``make release`` was not run on this build.
 
+ECO stage one process at a time
+-------------------------------
+
+A clean ``make -j3 signoff`` of ``f0cf1f0``, on a machine with 8 cores and
+23 GB of memory, no swap and nothing else running, ran out of memory in the
+top's ECO stage. The process of round 1, still holding its routed design
+(12.9 GB resident), had started round 2 as a second openroad process with
+Tcl ``exec`` and waited for it; the kernel killed the waiting process when
+round 2 had reached 11.5 GB, make failed the stage (``12 passed, 17
+failed``), and round 2 ran on without its parent and wrote ``12_eco.odb``
+eleven minutes after make had ended. The ECO stage now runs under
+``flow/lib/eco_driver.py``, which loads no design and starts one openroad
+process at a time (the start step, each extraction, each round and each full
+route), binds each to itself so that none outlives it, and alone renames the
+last round's database to ``12_eco.odb`` once every process has passed. A
+timing view's two processes (the model, then its measured arcs) run one
+after the other in the view's recipe. The CI step ``ci-eco-chain`` fails on
+``f0cf1f0``.
+
+Run ``top-eco-driver`` and ``channel-eco-driver`` ran the ECO stage of
+``e36d8c9`` alone on copies of the build folders of ``top-1.4c`` and
+``channel-1.4c``, side by side. Each ``12_eco.odb`` is byte for byte equal
+to the one it replaces. In ``top-1.4c`` the stage's report read setup
++19.5 ps at SS in the process that had routed the round; the database reads
++36.2 ps, as its final stage read it then, and the stage now reports that
+figure, since the round after it, or the stage's last process, times the
+database as loaded.
+
+``make -j3 signoff`` in a clean clone of ``e36d8c9`` with an empty build
+folder, on a machine with 15 cores and 47 GB, under
+``scripts/probes/peak_memory.py``, built both levels to GDS and their views,
+signed them off and ran the own checks, with no make error:
+
+.. code-block:: text
+
+   SIGNOFF PASS dcu_channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS dcu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   29 passed, 0 failed
+   peak memory: 20.8 GB summed over the command's processes at 12111 s; largest single
+   process 14.4 GB at 10204 s (/usr/local/bin/openroad.bin -no_init -no_splash -exit
+   flow/lib/eco.tcl); at most 0 openroad processes alive at once; 13681 s in all
+
+The probe's count of openroad processes read none, since it matched the
+wrapper's name and openroad runs as ``openroad.bin``; the count was mended
+after this run began and has not been read on a build. Its memory figures are
+sums of resident memory (GB of 2^30 bytes) sampled every two seconds. The
+largest single process was the top's first ECO round (14.4 GB, also by
+``/usr/bin/time``); while it ran, the build's processes summed 14.4 GB. The
+sum peaked at 20.8 GB while the top's sign-off run (11.7 GB) ran beside its
+own checks.
+
+=========================  ===========  ===========
+Stage time                 dcu_channel  dcu_top
+=========================  ===========  ===========
+floorplan to GDS           109.5 min    59.5 min
+detailed route             29.9 min     15.4 min
+ECO                        66.5 min     29.8 min
+=========================  ===========  ===========
+
+The partition's first hour ran beside the two ECO runs above. The ECO's
+processes, from the driver's log (seconds, peak resident GB):
+
+- ``channel-1.4d``: start 1, 0.2; extraction 9, 0.2; round 1 900, 11.7
+  (the incremental route ended on DRT-1231); full route 1812, 9.8;
+  extraction 6, 0.2; round 2 1220, 10.8; extraction 9, 0.2; last round 34,
+  1.1.
+- ``top-1.4d``: start 0, 0.1; extraction 3, 0.2; round 1 893, 14.4;
+  extraction 5, 0.2; round 2 859, 14.4; extraction 4, 0.2; last round 24,
+  0.8.
+
+Each level's final database, DEF and netlist, the partition's abstract and
+every timing view that the build wrote (the partition's three, the top's SS
+and FF) are byte for byte equal to those of ``channel-1.4c`` and
+``top-1.4c``; the GDS and SPEF files differ only in their dates. Every
+stage's metrics and corner files are equal but those of the top's ECO
+(above).
+The own checks passed, 29 of 29. ``make release`` was not run on this build.
+
 Not run or not checked
 ----------------------
 
@@ -178,4 +257,4 @@ Not run or not checked
 - ``python3 tests/run_checks_tests.py`` was not run on this build.
 - The ECO's second round changed only cell flavours, whose pins and outlines
   equal those they replace, and still ran the detailed router over the whole
-  die for 23 minutes.
+  die; the round took 23 minutes on ``top-1.4`` and 14 on ``top-1.4d``.

@@ -37,3 +37,7 @@ channel-1.4,dcu_channel,final,39.2,0.0,6.3,0,0,56.2,3344.5,9306.6,24292,"release
 top-1.4,dcu_top,final,99.4,0.0,4.7,0,0,50.2,1066.8,89994.4,19486,"release 1.4 top on channel-1.4's views, from its floorplan at e37e559 (synthesis unchanged; 94 min of stage time to GDS, detailed routing 24.5, ECO 49.6 in two rounds, 0 markers); make signoff --record at e37e559: SIGNOFF PASS, 29 checks; every own check passes, the partition's views included (0 of 1,000 optimistic at FF hold); flat timing setup +39.2 ps func SS, hold +5.8 ps func FF; release run SIGNOFF PASS, 30 checks; see release_1_4.rst"
 channel-1.4c,dcu_channel,final,39.2,0.0,6.3,0,0,56.2,3344.5,9306.6,24292,"release 1.4 partition from a clean checkout: make -j3 signoff in a clean clone of b30ad4d with an empty build folder (92.5 min of stage time to GDS, detailed routing 25.1, ECO 57.3); every stage report equal to channel-1.3b's; SIGNOFF PASS, 29 checks, the record check among them; see release_1_4.rst"
 top-1.4c,dcu_top,final,99.4,0.0,4.7,0,0,50.2,1066.8,89994.4,19486,"release 1.4 top from a clean checkout, in the same make -j3 signoff as channel-1.4c (46.5 min of stage time to GDS, detailed routing 12.0, ECO 22.6); every stage report equal to top-1.4's; SIGNOFF PASS, 30 checks, the record check among them; all 29 own steps pass; 181 min for the whole make; see release_1_4.rst"
+channel-eco-driver,dcu_channel,12_eco,38.7,0.0,6.3,0,0,56.2,,9306.6,24292,"ECO stage alone at e36d8c9 under its driver, on a copy of channel-1.4c's build folder, beside top-eco-driver and the first hour of channel-1.4d: 8 processes one at a time (round 1 ended its incremental route on DRT-1231, then a full route, round 2, a final round with no repair), 71.8 min, largest process 11.4 GB; 12_eco.odb byte for byte equal to channel-1.4c's; see release_1_4.rst"
+top-eco-driver,dcu_top,12_eco,36.2,0.0,4.7,0,0,50.2,,89994.4,19486,"ECO stage alone at e36d8c9 under its driver, on a copy of top-1.4c's build folder, beside channel-eco-driver: 7 processes one at a time, 27.7 min, largest process 14.1 GB; 12_eco.odb byte for byte equal to top-1.4c's, whose 12_eco report read setup +19.5 ps SS in the round's own process where the database read +36.2 ps, as its final stage did; see release_1_4.rst"
+channel-1.4d,dcu_channel,final,39.2,0.0,6.3,0,0,56.2,3344.5,9306.6,24292,"release 1.4 partition from a clean checkout with the ECO stage's processes one at a time: make -j3 signoff in a clean clone of e36d8c9 with an empty build folder (109.5 min of stage time to GDS, detailed routing 29.9, ECO 66.5, the first hour beside channel-eco-driver and top-eco-driver); final database, DEF, netlist, abstract and timing views byte for byte equal to channel-1.4c's; SIGNOFF PASS, 29 checks, the record check among them; see release_1_4.rst"
+top-1.4d,dcu_top,final,99.4,0.0,4.7,0,0,50.2,1066.8,89994.4,19486,"release 1.4 top from a clean checkout, in the same make -j3 signoff as channel-1.4d (59.5 min of stage time to GDS, detailed routing 15.4, ECO 29.8 in 7 processes one at a time, largest 14.4 GB); final database, DEF, netlist and timing views byte for byte equal to top-1.4c's; SIGNOFF PASS, 30 checks, the record check among them; all 29 own steps pass; 228 min for the whole make, peak 20.8 GB summed over its processes; see release_1_4.rst"

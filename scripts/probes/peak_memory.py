@@ -73,7 +73,8 @@ def main():
             members = tree(processes, child.pid)
             total = sum(processes[pid][1] for pid in members)
             largest = max(members, key=lambda pid: processes[pid][1], default=None)
-            openroad = sum(1 for pid in members if processes[pid][2].startswith("openroad"))
+            # openroad runs as openroad.bin under its wrapper script
+            openroad = sum(1 for pid in members if os.path.basename(processes[pid][2].split(" ", 1)[0]).startswith("openroad"))
             now = time.monotonic() - start
             one = processes[largest][1] if largest else 0
             name = processes[largest][2][:120] if largest else ""

@@ -44,7 +44,7 @@ figures it keeps.
 |---|---|---|---|
 | Sign-off, `dcu_channel` | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `channel-1.4` |
 | Sign-off, `dcu_top` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `top-1.4` |
-| `make signoff` from a clean checkout | SIGNOFF PASS at both levels | `make -j3 signoff` at `b30ad4d` with an empty build folder: SIGNOFF PASS, partition 29 checks and top 30 (the record check among them; every figure that each run printed equals `runs/signoff.csv`'s to the digits printed), 29 of 29 own steps, exit status 0, 181 minutes | `channel-1.4c`, `top-1.4c` |
+| `make signoff` from a clean checkout | SIGNOFF PASS at both levels | `make -j3 signoff` at `e36d8c9` with an empty build folder: SIGNOFF PASS, partition 29 checks and top 30 (the record check among them; every figure that each run printed equals `runs/signoff.csv`'s to the digits printed), 29 of 29 own steps, no make error, 228 minutes; peak memory 20.8 GB summed over the build's processes (sampled every 2 s), largest single process 14.4 GB (the top's first ECO round), GB of 2^30 bytes | `channel-1.4d`, `top-1.4d` |
 | Sustained throughput, `bench_samples_per_cycle` | at least 3.9 | 3.9073 | `channel-1.4`, `top-1.4` |
 | Peak throughput, `bench_peak_samples_per_cycle` | 4.0 | 4.0000, no FIFO overflow | `channel-1.4`, `top-1.4` |
 | Coverage, lines and branches | 90% | partition 99.6%, 99.2%; top 99.7%, 99.4% | `channel-1.4`, `top-1.4` |
@@ -68,7 +68,7 @@ figures it keeps.
 | Partition cells | 25,000 planned, 50,000 limit | 19,030 synthesized, 24,292 routed | `channel-1.3b` |
 | Top's own logic cells (sign-off's `logic_cells`) | 11,000 estimated | 4,942 | `top-1.4` |
 | Block's logic cells, all levels (sign-off's `all_levels_cells`) | 111,000 estimated | 75,890 | `top-1.4` |
-| Build time to GDS, 8 threads | reported | partition 224 min of stage time (detailed routing 53, ECO 150); top 94 min from the floorplan (detailed routing 24.5, ECO 49.6); from a clean checkout on a machine with nothing else running, partition 92.5 min (detailed routing 25.1, ECO 57.3) and top 46.5 (12.0, 22.6) | `channel-1.3b`, `top-1.4`; `channel-1.4c`, `top-1.4c` |
+| Build time to GDS, 8 threads | reported | partition 224 min of stage time (detailed routing 53, ECO 150); top 94 min from the floorplan (detailed routing 24.5, ECO 49.6); from a clean checkout, partition 109.5 min (detailed routing 29.9, ECO 66.5, its first hour beside two other ECO runs) and top 59.5 (15.4, 29.8) | `channel-1.3b`, `top-1.4`; `channel-1.4d`, `top-1.4d` |
 | Sign-off with the release bars (`make release`) | SIGNOFF PASS | SIGNOFF PASS at both levels: partition 29 checks, top 30 (the commands of `make release`, one level at a time) | `channel-1.4`, `top-1.4` |
 | CI (`bash .ci/run`) | about 20 minutes | 4.1 minutes, 11 passed, 0 failed (CI_JOBS=4, beside `make -j3 signoff` of `channel-1.4c`) | clean clone of commit `fe607aa`, empty HOME |
 
@@ -84,9 +84,15 @@ specification, section Sizes against the plan).
 
 Release 1.4 is signed off at both levels, and every own check passes.
 `make signoff` builds and signs off both levels from a clean checkout
-(`channel-1.4c`, `top-1.4c`): every stage and view of the top waits for the
+(`channel-1.4d`, `top-1.4d`): every stage and view of the top waits for the
 partition's abstract and its three timing views, and CI's order test runs
-`make -n signoff` from an empty build folder to show it. Closed:
+`make -n signoff` from an empty build folder to show it. No flow process
+holds a design while another that it started works: the ECO stage's driver
+(`flow/lib/eco_driver.py`) loads no design and runs the stage's rounds,
+full routes and extractions as openroad processes one after another, none
+outliving it, and a timing view's model and arcs are two processes in turn;
+CI's ECO chain test shows it with a stand-in openroad. The largest single
+process of the build is the top's ECO round, at 14.4 GB. Closed:
 the partition's timing views, fitted down to no load (`top-1.4`); the
 capture-path mend in the RTL (the
 specification, section RTL freeze), its bench run `stopped`, the documents
@@ -148,10 +154,10 @@ Open:
 | `sim/models/` | simulation models of the SRAM macros and the clock gate |
 | `tb/` | self-checking top-level testbench |
 | `model/` | Python reference model |
-| `tests/` | model tests, FIFO pointer-code test, the order test of `make signoff` and the own checks' tests; their inputs (broken constraints, schedules, patches and the scripts that make broken databases) in `tests/cases/` |
+| `tests/` | model tests, FIFO pointer-code test, the order test of `make signoff`, the ECO stage's process-chain test and the own checks' tests; their inputs (broken constraints, schedules, patches and the scripts that make broken databases) in `tests/cases/` |
 | `constraints/` | SDC of both levels for the func and shift modes (and the flow's own mode) |
 | `flow/` | Tcl flow library (`flow/lib/`) and the per-level setup, floorplan, power, placement and clock files |
-| `scripts/` | floorplan check, the project's own sign-off scripts (`checks/`), the generators of the documents' tables and of the clock-path transition limit (`report/`), and probes of the partition views' hold gap and of stage repeatability (`probes/`) |
+| `scripts/` | floorplan check, the project's own sign-off scripts (`checks/`), the generators of the documents' tables and of the clock-path transition limit (`report/`), and probes of the partition views' hold gap, of stage repeatability and of a command's peak memory (`probes/`) |
 | `signoff/` | sign-off configurations, the specification's limits and the open items |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table, run records and layout pictures |
@@ -168,7 +174,7 @@ decides sign-off: only SIGNOFF PASS is signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage, mutants, model and FIFO tests, the order of `make signoff`'s commands, the partition through global placement with its checks, early sign-off of both levels and the floorplan check |
+| `make ci` | the test command: bench, coverage, mutants, model and FIFO tests, the order of `make signoff`'s commands, the ECO stage's chain of processes, the partition through global placement with its checks, early sign-off of both levels and the floorplan check |
 | `make place LEVEL=dcu_channel` | synthesis to detailed placement of one level (`LEVEL=dcu_top` for the top) |
 | `make backend LEVEL=dcu_channel` | one level from synthesis through the tree, schedule, repair, routing and fill to GDS and its hand-off views |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own scripts (`-j6` lets the top build while the partition is signed off and runs the own scripts side by side; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
@@ -176,6 +182,7 @@ decides sign-off: only SIGNOFF PASS is signed off.
 | `make routed-image LEVEL=...` | the routed picture in `runs/` |
 | `python3 tests/run_checks_tests.py` | each own check on a good and a broken input |
 | `python3 tests/make_order/test_make_order.py` | `make -n signoff` from an empty build folder, in five prerequisite orders: each command of the top comes after the partition's abstract and its three timing views (`--root` tests another tree) |
+| `python3 tests/eco_chain/test_eco_chain.py` | no flow script starts a design tool with `exec`, and the ECO stage's make recipe, run with a stand-in `openroad`, starts its processes one at a time from a driver that holds no design, leaves none alive when the driver is killed, and writes `12_eco.odb` only when every process has passed (`--root` tests another tree) |
 
 `build/` holds every result and is not committed; `make` rebuilds it from
 the committed files, and a stage is redone only when the content of its

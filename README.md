@@ -70,7 +70,7 @@ figures it keeps.
 | Block's logic cells, all levels (sign-off's `all_levels_cells`) | 111,000 estimated | 75,890 | `top-1.4` |
 | Build time to GDS, 8 threads | reported | partition 224 min of stage time (detailed routing 53, ECO 150); top 94 min from the floorplan (detailed routing 24.5, ECO 49.6); from a clean checkout, partition 109.5 min (detailed routing 29.9, ECO 66.5, its first hour beside two other ECO runs) and top 59.5 (15.4, 29.8) | `channel-1.3b`, `top-1.4`; `channel-1.4d`, `top-1.4d` |
 | Sign-off with the release bars (`make release`) | SIGNOFF PASS | SIGNOFF PASS at both levels: partition 29 checks, top 30 (the commands of `make release`, one level at a time) | `channel-1.4`, `top-1.4` |
-| CI (`bash .ci/run`) | about 20 minutes | 4.1 minutes, 11 passed, 0 failed (CI_JOBS=4, beside `make -j3 signoff` of `channel-1.4c`) | clean clone of commit `fe607aa`, empty HOME |
+| CI (`bash .ci/run`) | about 20 minutes | 6.4 minutes, 12 passed, 0 failed (CI_JOBS=8) | clean clone of commit `dee25b6`, empty HOME |
 
 The partition's outline is 97.632 x 97.68 um and the top's 212.976 x
 426.0 um. Timing that touches the SRAMs rests on their typical-only views
